@@ -1,0 +1,454 @@
+Expert-dispatch permuter
+========================
+
+The permuter moves the rows of a mixture-of-experts layer from this chiplet to
+the chiplets that hold their experts, and lands the rows that the other eight
+chiplets of the package send here. It is one top level, ``permuter``, which
+holds eight copies of one hardened partition, ``link_port``. Each copy owns
+one die-to-die link. The core logic runs on ``core_clk`` at 1.1 GHz, 10% above
+the link word rate, so that the core side never limits a link.
+
+The design is built in ASAP7. Ports and registers are specified in the
+interface document (Expert-dispatch permuter: interface).
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``EXPERTS``
+     - 8 (accepted 4 to 16)
+     - experts per chiplet
+   * - chiplets
+     - 9
+     - one permuter each, numbered 0 to 8
+   * - ports
+     - 8
+     - port p connects to chiplet (ID + 1 + p) mod 9
+   * - flit
+     - 128 bits
+     - 16 bytes, the unit of every buffer and write port
+   * - frame
+     - 8 flits
+     - 128 bytes, the unit of link addresses and credits
+   * - row
+     - 256 flits
+     - 4 KB, 32 frames, one token's activation
+   * - send buffer
+     - 128 flits
+     - per port, two fakeregfile_128x64 side by side
+   * - landing buffer
+     - 64 flits (8 frames)
+     - per port, two fakeregfile_64x64 side by side
+
+An expert ID is eight bits. Bits 7:4 are the chiplet (0 to 8) and bits 3:0
+the expert within it (0 to ``EXPERTS`` - 1). An ID whose chiplet field is
+above 8 or whose expert field is ``EXPERTS`` or more is invalid. A chiplet c
+other than this one is reached through port (c - ID - 1) mod 9.
+
+Batches
+-------
+
+A batch runs in two phases. Every chiplet of the package runs the same batch
+sequence, and each batch has a 2-bit tag, the batch number mod 4. The tag
+starts at 0 after a core reset and advances by one when a batch ends, whether
+it ended cleanly or in error.
+
+Before the first batch, and whenever software has changed a setting, software
+writes ``CTRL.APPLY``. The core copies every setting that it uses (chiplet ID,
+interrupt routing aside) at the next batch boundary and only then. After a
+core reset the routing list is not accepted (``route_tready`` low) until the
+first apply has been taken. An AHB reset changes neither the core's copy nor
+the batch in flight, and issues no apply.
+
+Phase 1: counts and offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing list arrives on the 64-bit routing stream. Each beat carries two
+tokens: bits 31:0 the even token and bits 63:32 the odd one. In each half,
+bits 7:0 are the first expert ID (A), bits 15:8 the second (B), and bits
+31:16 are ignored. A half whose A field is 8'hFF holds no token; only the odd
+half of the last beat may be empty. ``route_tlast`` marks the last beat.
+
+The route counter keeps 9 x ``EXPERTS`` counts of 16 bits, one for each
+chiplet and expert, and counts the tokens of the batch (T). Each token adds
+one to the count of A and one to the count of B. An invalid ID is not counted
+and sets ``STATUS.BAD_ID``. Where B equals A, B is ignored. A batch holds at
+most 65,535 tokens, so no count overflows. The counts of this chiplet's own
+experts are counted too, because the responder needs them.
+
+After the last beat, and once every send buffer is empty and every port holds
+all eight data credits again (see Batch end), the offset controller sends each
+peer a COUNTS control frame. The frame to chiplet c carries, for each of c's
+experts e, the count of this chiplet's tokens that chose (c, e).
+
+Every chiplet is also a responder. It waits until it holds COUNTS of the
+current tag from all eight peers, its own routing list of that tag has been
+counted, and every landing buffer and receive FIFO is empty. It then computes,
+for each expert e of its own, and each source chiplet s in the order 0 to 8:
+
+.. code-block:: text
+
+   total(e)     = sum over s of count(s, e)
+   base(e)      = sum over e' < e of total(e')
+   offset(s, e) = 32 * (base(e) + sum over s' < s of count(s', e))
+
+where count(s, e) is the count that source s sent (its own routing list for
+s = ID). Offsets are frame addresses of 26 bits. At most 9 x 2 x 65,535
+rows reach one chiplet in a batch, 37.7 million frames, which 26 bits hold.
+It sends each source s other than itself an OFFSETS frame with offset(s, e)
+for every e. offset(ID, e), base(e) and total(e) are published in registers
+for the host, which places local copies itself. The expected number of remote
+frames, 32 x the sum of count(s, e) over s other than ID, is kept for the
+receive-complete check.
+
+The requester loads the OFFSETS frame of port p into that port's offset
+table. Once all eight have arrived, phase 2 opens.
+
+Phase 2: rows
+~~~~~~~~~~~~~
+
+Rows arrive on two 128-bit lanes. Lane 0 carries the rows of the even tokens
+(0, 2, 4 and so on) and lane 1 those of the odd tokens, in routing-list
+order, so that a batch of T tokens has ceil(T/2) rows on lane 0 and floor(T/2)
+on lane 1. Every token of the list has one row, even one with no remote copy.
+A row is 256 beats. Its first beat's ``tuser`` gives the token's IDs (A in
+bits 7:0 and B in 15:8); ``tuser`` of later beats is ignored. ``tlast`` must
+be set on beat 255 exactly; the packer counts beats itself and sets
+``STATUS.ROW_LENGTH`` where ``tlast`` differs.
+
+Each copy of a row goes to one expert. A copy to this chiplet, or to an
+invalid ID, is not sent. The packer takes row starts in token order: lane 1
+starts row n only after lane 0 has started row n, and lane 0 starts row n+1
+only after lane 1 has started row n. At each row start it numbers each remote
+copy with the slot of its expert, the count of earlier copies of this batch to
+the same chiplet and expert. Slots therefore follow routing-list order
+whatever the link stalls are. The copy's frame address is
+
+.. code-block:: text
+
+   row_base = offset(e) + 32 * slot
+   frame address = row_base + frame index (0 to 31)
+
+and its flits land at flit address 8 x frame address + flit index. A copy whose
+slot reaches the count that was sent for its expert is dropped and sets
+``STATUS.OVER_COUNT``, since its address would belong to another source.
+
+A row with copies on two ports is written into both send buffers. A row whose
+two copies go to two experts on one remote chiplet is written once, and its
+port sends every frame twice, first to A's address and then to B's. A send
+buffer takes one row at a time. When both lanes want one port, the later row
+in token order waits. A lane moves one beat per cycle while each port that
+it writes has room.
+
+Batch end
+~~~~~~~~~
+
+On the sending side phase 2 ends when all T rows have been taken from the
+lanes. On the receiving side it ends when the frames released at the eight
+write ports reach the expected number of remote frames, which raises
+``STATUS.RECV_DONE`` and its interrupt. The batch ends when both have
+happened. ``STATUS.BATCH_DONE`` and its interrupt follow and the tag
+advances.
+
+The next batch's COUNTS are sent only once every send buffer is empty, no
+descriptor is waiting, and every port holds all eight data credits. Its
+OFFSETS are sent only once every landing buffer is empty (see Phase 1). No
+address of the next batch can then be handed out while a frame of this batch
+still waits in any landing buffer.
+
+Batch errors
+~~~~~~~~~~~~
+
+A batch ends in error when any port's link is reset during it, when a port
+detects a CRC or framing error, or when an ABORT control frame of the current
+tag arrives. The offset controller then:
+
+1. sets ``STATUS.BATCH_ERROR`` and its interrupt;
+2. sends ABORT with the current tag on every port whose link is up and whose
+   control credit allows, so that every chiplet of the package ends the batch
+   with an error and none waits for offsets that will never come;
+3. stops opening new copies: rows in progress finish on the ports that are
+   still up, and every later row of the batch is taken from its lane and
+   discarded, so that the host's streams stay aligned with the next batch;
+4. ends the batch once all T rows have been taken (or at once, if the batch
+   is still in phase 1 and T is not yet known, once the routing list has been
+   counted and its rows taken) and the send buffers have drained.
+
+An ABORT whose tag is not the current one is ignored. The tag then advances as
+after a clean batch, so every chiplet restarts at the same tag. Rows that had
+landed in an aborted batch are not valid.
+
+Link word and frames
+--------------------
+
+A link word is 144 bits per link cycle in each direction, eight lanes of 18
+bits in lane order. For lane l, word bits 18l+15 to 18l carry payload bits
+16l+15 to 16l, and word bits 18l+17 and 18l+16 carry sideband bits 2l+1 and
+2l. The 128 payload bits carry one flit each link cycle.
+
+.. list-table:: Sideband bits (16 per word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Scrambled
+     - In CRC
+   * - 0
+     - frame start, set in word 0 of every frame
+     - no
+     - no
+   * - 4:1
+     - release count: landing frames released, mod 16
+     - no
+     - no
+   * - 5
+     - control toggle: flips when the control mailbox is freed
+     - no
+     - no
+   * - 15:6
+     - slice k of the frame's 80-bit header and CRC in word k
+     - yes
+     - header bits only
+
+A frame is eight words, numbered 0 to 7, with no gap between frames. Idle
+frames fill every slot that has nothing else. The 80 bits
+V = {CRC[31:0], H[47:0]} are sent as slice k = V[10k+9:10k] in word k, so the
+header fills words 0 to 3 and bits 7:0 of word 4, and the CRC bits 1:0 of word
+4 and words 5 to 7.
+
+.. list-table:: Header H
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - kind: 0 idle, 1 data, 2 control, 3 reserved
+   * - 3:2
+     - batch tag
+   * - 29:4
+     - frame address (data frames), else 0
+   * - 31:30
+     - control kind: 0 COUNTS, 1 OFFSETS, 2 ABORT (control frames), else 0
+   * - 47:32
+     - 0
+
+A data frame carries eight flits of one row, flit k in word k. A control frame
+carries entry i (i < ``EXPERTS``) in payload bits 32i+25 to 32i of the frame,
+counting payload bit 128k+j as bit j of word k's flit. COUNTS entries use bits
+15:0 of each entry. All unused payload bits are 0. ABORT carries no entries.
+Idle frames carry a zero payload.
+
+CRC-32
+~~~~~~
+
+The CRC is CRC-32 with the IEEE 802.3 polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, no reflection and a final inversion. It runs over eight 138-bit
+blocks, most significant bit first, where block k is {slice bits, flit k} of
+word k before scrambling, with every slice bit that holds a CRC bit taken as
+0. The CRC thus covers the payload and the header, and not the frame start,
+release count or control toggle, so that a release can join the very next
+word.
+
+Scrambler
+~~~~~~~~~
+
+An additive scrambler is reseeded at every frame start, so the receiver needs
+no lock. The keystream is the output of a 31-bit Fibonacci register
+(x^31 + x^28 + 1) seeded with all ones: at each step the output bit is
+s[30] xor s[27], and s becomes {s[29:0], output}. Keystream bit i (i from 0)
+is the output of step i. Bit j (137 down to 0) of the 138 bits {slice, flit}
+of word k is xored with keystream bit 138k + 137 - j. Frame start, release
+count and control toggle are not scrambled. The CRC is computed before
+scrambling and checked after descrambling.
+
+Receiving
+~~~~~~~~~
+
+The receiver is aligned by frame start. After a link reset it discards words
+until the first word with frame start set, which is word 0. From then a frame
+start must appear exactly every eight words. A frame start in another word or
+missing in word 0 is a framing error, treated as a CRC error. The receiver
+folds one word into the CRC each link cycle and has the verdict one link cycle
+after word 7.
+
+The receiver takes a new release count or control toggle only when two
+successive words agree on it, so a single bit error in those fields costs
+nothing. Counts and toggles are taken from every word, idle frames included,
+and whatever the frame's CRC.
+
+A data frame's flits are written into the landing buffer as they arrive, and
+the frame is released to the write port only once its CRC has checked. A frame
+that fails its CRC never leaves the landing buffer. The port counts the error,
+raises its interrupt and drops every later frame until its link reset, so its
+credits stop. A control frame is placed in the control mailbox only if its CRC
+checks.
+
+Credits
+~~~~~~~
+
+One data credit is one landing frame, eight per port. The sender counts data
+frames launched mod 16 and may start a data frame while fewer than eight are
+unreleased, that is launched minus the latest release count mod 16 is below 8.
+The receiver counts frames released from its landing buffer (the last flit of
+the frame taken at the write port) mod 16 and sends the count in every word.
+
+The control mailbox holds one frame, with one control credit. The sender
+flips its control parity when it launches a control frame, and may launch the
+next one when the toggle that it receives equals its parity. The receiver
+flips its toggle when the core takes the mailbox.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+At each frame slot the transmitter picks, in this order: a pending control
+frame with its credit; the next data frame of the current row, when its eight
+flits are in the send buffer and a data credit is free; an idle frame. A row's
+frames go in order, each twice for a row with two copies on this chiplet (A's
+address, then B's), and the send buffer frees the frame's flits after its last
+copy is read. Because the CRC leaves in words 4 to 7 and covers them, the
+transmitter reads each frame at least five link cycles ahead of its launch.
+The release count and control toggle join at the last stage before the launch
+flops.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 0.909 ns
+   * - ``p{p}_tx_clk``
+     - PHY transmit PLL, south edge
+     - 1.000 ns
+   * - ``p{p}_tx_fclk``
+     - forwarded from tx_clk, output with the TX data
+     - 1.000 ns
+   * - ``p{p}_rx_fclk``
+     - forwarded with the RX data
+     - 0.9998 ns (1.0 GHz + 200 ppm)
+   * - ``hclk``
+     - fabric
+     - 2.000 ns
+   * - ``scan_clk``
+     - tester
+     - 10.0 ns
+
+The functional clocks are mutually asynchronous. Every domain root has a clock
+mux that selects ``scan_clk`` while ``test_mode`` is high. The forwarded clock
+and its data are launched by the same tx_clk edge.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``core_rst_n``
+     - every domain of the top and of all eight ports, hclk aside, and
+       requests a link reset of every port
+     - 16 core_clk cycles, with every functional clock running
+   * - ``p{p}_link_rst_n``
+     - port p in every domain: its partition, its landing buffer, its packer
+       state and the core's view of its link
+     - 16 cycles of the port's tx_clk, with tx_clk and rx_fclk running
+   * - ``hresetn``
+     - the AHB-Lite slave and the configuration registers
+     - 2 hclk cycles
+
+``core_rst_n`` and each ``p{p}_link_rst_n`` are asserted asynchronously and
+released through a reset synchronizer in each domain that they clear; every
+other flop resets synchronously from its domain's synchronized reset, so it
+maps to a scan flop. A port's domains are held in reset while either of them
+is asserted, so both sides of every FIFO between two of its domains are reset
+together. ``p{p}_link_rst_req`` is high from ``core_rst_n`` falling until the
+core leaves reset, and the PHY then resets both ends of every link.
+
+A link reset alone, synchronized into core_clk, also resets that port's
+landing buffer (frames, frame table and release count), its control mailbox
+and toggle, its offset table and descriptors, and the packer's state for the
+port, which drops the rest of any row that it was writing there. Each of the
+port's write-port output registers is kept out of the link reset: a flit on
+offer stays on offer until it is taken, and the frames behind it are
+discarded. A link reset during a batch ends the batch in error.
+
+``hresetn`` is used directly as the synchronous reset of the AHB-Lite slave.
+It returns the registers to their reset values and changes nothing in the
+core. An access in the first cycle after ``hresetn`` rises is served.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset, AHB reads of core status return an ERROR response.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - all functional clocks
+   * - shift
+     - 1
+     - 1
+     - scan_clk through every clock mux
+
+Each scan chain stays inside one clock tree, so shift needs no lockup latch.
+A partition has one chain for each of its domains (core, tx and rx).
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Limit
+     - Plan
+   * - ingress
+     - two rows per 256 core cycles
+     - one beat per lane per cycle while no port is offered more than one
+       row per 256 link cycles
+   * - link
+     - 128 bits per link cycle per port, each way
+     - one flit every link cycle, framing in the sideband
+   * - RX pins to landing-buffer write
+     - 12 core cycles
+     - capture, descramble and deframe (3 link cycles), pointer
+       synchronizer (2 to 3 core cycles), FIFO read and landing write
+       (3 to 4 core cycles), about 9 in all
+   * - landing release to credit on TX pins
+     - 12 core cycles
+     - Gray release count (1 core cycle), synchronizer into tx_clk
+       (2 to 3 link cycles), credit field at the last stage and launch
+       flop (2 link cycles), about 6 in all
+   * - CRC-32 check
+     - one link cycle
+     - one 138-bit update per link cycle
+
+A lane writes 1.1 flits per ns and a link sends 1.0, so a port that is offered
+rows back to back holds its lane to 281.6 core cycles per row (256 x 1.1) once
+its send buffer has filled, after about five rows. The ingress figure is
+therefore measured with consecutive row pairs alternating between two disjoint
+sets of four remote chiplets, which offers each link 0.55 flit per link cycle.
+
+The credit loop holds 64 flits, 64 ns at line rate. At the 12-cycle limits the
+two blocks take about 50 ns of it, so line rate holds while the PHY and
+channel take at most 7 ns each way.
