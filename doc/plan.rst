@@ -72,7 +72,8 @@ The routing list arrives on the 64-bit routing stream. Each beat carries two
 tokens: bits 31:0 the even token and bits 63:32 the odd one. In each half,
 bits 7:0 are the first expert ID (A), bits 15:8 the second (B), and bits
 31:16 are ignored. A half whose A field is 8'hFF holds no token; only the odd
-half of the last beat may be empty. ``route_tlast`` marks the last beat.
+half of the last beat may be empty. Every token has two choices, so a B field
+of 8'hFF is an invalid ID like any other. ``route_tlast`` marks the last beat.
 
 The route counter keeps 9 x ``EXPERTS`` counts of 16 bits, one for each
 chiplet and expert, and counts the tokens of the batch (T). Each token adds
@@ -241,7 +242,8 @@ A data frame carries eight flits of one row, flit k in word k. A control frame
 carries entry i (i < ``EXPERTS``) in payload bits 32i+25 to 32i of the frame,
 counting payload bit 128k+j as bit j of word k's flit. COUNTS entries use bits
 15:0 of each entry. All unused payload bits are 0. ABORT carries no entries.
-Idle frames carry a zero payload.
+Idle frames carry a zero payload and tag 0, and the receiver ignores an idle
+frame's tag.
 
 CRC-32
 ~~~~~~
