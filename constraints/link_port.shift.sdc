@@ -1,0 +1,25 @@
+source /opt/signoff/sdc.tcl
+
+# mode
+if {![info exists test_pins_free]} {
+  # shift mode: every clock mux passes scan_clk and the scan flops take SI
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# scan_clk
+set scan_period 10000
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# every port at 30% of the tester period
+# added to the functional delays where the flow reads both modes
+set tester [at_mean_arrival scan_clk]
+set tester_share [expr {0.3 * $scan_period}]
+set shift_inputs [get_ports -filter "direction == input" {core_rst_n link_rst_n scan_in* send_* recv_* ctrl_* rx_data*}]
+set shift_outputs [all_outputs]
+set_input_delay {*}$tester -add_delay -max $tester_share $shift_inputs
+set_input_delay {*}$tester -add_delay -min 0 $shift_inputs
+set_output_delay {*}$tester -add_delay -max $tester_share $shift_outputs
+set_output_delay {*}$tester -add_delay -min 0 $shift_outputs

@@ -1,0 +1,8 @@
+# both modes in one pass, with test_mode and scan_en free, so that the flow also repairs the shift paths
+set test_pins_free 1
+source constraints/permuter.common.sdc
+source constraints/permuter.func.sdc
+source constraints/permuter.shift.sdc
+
+# each clock mux passes either scan_clk or a functional clock, never both
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk hclk p*_tx_clk p*_tx_fclk p*_rx_fclk}]

@@ -1,0 +1,108 @@
+{
+ "top": "link_port",
+ "files": [
+  "rtl/edp_pkg.sv",
+  "rtl/sync_bit.sv",
+  "rtl/sync_bus.sv",
+  "rtl/reset_sync.sv",
+  "rtl/clock_mux.sv",
+  "rtl/clock_gate.sv",
+  "rtl/clock_forward.sv",
+  "rtl/sram_flit128.sv",
+  "rtl/sram_flit64.sv",
+  "rtl/gray_to_binary.sv",
+  "rtl/async_fifo.sv",
+  "rtl/crc32_fold.sv",
+  "rtl/send_buffer.sv",
+  "rtl/recv_fifo.sv",
+  "rtl/port_control.sv",
+  "rtl/tx_framer.sv",
+  "rtl/tx_lane.sv",
+  "rtl/rx_lane.sv",
+  "rtl/rx_deframer.sv",
+  "rtl/link_port.sv",
+  "rtl/macros/fakeregfile_128x64.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "tx_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "rx_fclk",
+   "period_ns": 0.9998,
+   "target_ns": 0.9998
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "link_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "permuter_tb",
+  "files": [
+   "rtl/route_pkg.sv",
+   "rtl/popcount.sv",
+   "rtl/route_counter.sv",
+   "rtl/row_ingress.sv",
+   "rtl/packer.sv",
+   "rtl/offset_controller.sv",
+   "rtl/landing_buffer.sv",
+   "rtl/port_monitor.sv",
+   "rtl/status_bridge.sv",
+   "rtl/ahb_regs.sv",
+   "rtl/permuter.sv",
+   "rtl/macros/fakeregfile_64x64.v",
+   "tb/tb_pkg.sv",
+   "tb/link_peer.sv",
+   "tb/permuter_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_port0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/edp_model.py",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/link_port/config.mk",
+  "sdc": [
+   "constraints/link_port.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,86 @@
+include = "signoff/permuter.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/permuter/synth.v"
+odb = "build/flow/permuter/final.odb"
+gds = "build/flow/permuter/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# inside link_port, and named here too since the partition's views stand for it
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "link_port"
+lef = "build/flow/link_port/link_port.lef"
+gds = "build/flow/link_port/final.gds"
+lib = { slow = "build/flow/link_port/link_port_slow.lib", typical = "build/flow/link_port/link_port_typ.lib", fast = "build/flow/link_port/link_port_fast.lib" }
+
+# micro-bumps on a 50 um grid for each rail, the rails 25 um apart both ways, on the M9 straps under them
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0],
+  ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0],
+  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0],
+  ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0],
+  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0],
+  ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0],
+  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0],
+  ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0],
+  ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 50.0, 100.0],
+  ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
+  ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0],
+  ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0],
+  ["M9", 350.0, 150.0],
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/permuter.common.sdc", "constraints/permuter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/permuter.common.sdc", "constraints/permuter.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains after synthesis, and the RTL ties scan_out low until then"
+
+# crossings between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.read_request", "u_regs.apply_request", "u_regs.event_ack", "u_bridge.read_done", "u_bridge.apply_ack", "u_bridge.event_toggle"]
+reason = "toggles and four-phase handshakes of the register read, the apply request and the interrupt events, each one bit held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.read_word", "u_regs.apply_id", "u_bridge.read_data"]
+reason = "the word address, the chiplet ID to apply and the read value are held stable from before their request or answer toggles until the handshake ends, so every bit has settled through its own synchroniser when it is used"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "p*_link_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.link_rst_n", "g_monitor[*].u_monitor.partition_up"]
+modes = ["func"]
+reason = "each partition synchronises both resets in every domain of its own, which its own sign-off checks; its timing view also shows the reset synchroniser's test bypass as a path to stat_link_up, which test_mode holds off here"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "p*_link_rst_n"]
+modes = ["func"]
+reason = "the core reset and each link reset assert asynchronously and release through a reset synchroniser in each domain, hclk's own for the core reset included"
