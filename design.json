@@ -22,6 +22,7 @@
   "rtl/rx_deframer.sv",
   "rtl/link_port.sv",
   "rtl/route_pkg.sv",
+  "rtl/gated_register.sv",
   "rtl/popcount.sv",
   "rtl/route_counter.sv",
   "rtl/row_ingress.sv",
@@ -199,7 +200,15 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=link_rate +peer_ns=5 +seed=2",
+   "+test=link_rate +peer_ns=7 +seed=3",
+   "+test=mix +seed=4",
+   "+test=errors +seed=5",
+   "+test=resets +seed=6 +verilator+rand+reset+2",
+   "+test=reset_sweep +seed=7",
+   "+test=stress +seed=8",
+   "+test=mix +seed=9"
   ]
  },
  "spec": "doc/plan.rst",
