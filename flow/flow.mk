@@ -1,0 +1,142 @@
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 6
+FLOW_PYTHON ?= python3
+export FLOW_BUILD FLOW_THREADS
+
+LINK_PORT_DESIGN ?= designs/link_port.json
+PERMUTER_DESIGN ?= design.json
+LINK_PORT_SDC ?= constraints/link_port.sdc
+PERMUTER_SDC ?= constraints/permuter.sdc
+
+flow_asap7 := $(FLOW_HOME)/platforms/asap7
+flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
+  $(filter-out flow/scripts/checks.tcl flow/scripts/image.tcl,$(wildcard flow/scripts/*.tcl))
+flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
+
+# the platform sets DONT_USE_CELLS outright, so only the command line can add
+# to it; DFFHQx4 has no scan twin
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis through OpenROAD-flow-scripts, one level at a time
+flow_orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(flow_dont_use)' \
+  SYNTH_FILES="$$($(FLOW_PYTHON) flow/files.py $(2))" SYNTH_SDC=$(CURDIR)/$(3) \
+  $(CURDIR)/$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+
+define flow_synth
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "flow: $(1) synth"
+	@start=$$(date +%s); \
+	$(call flow_orfs,$(1),$(2),$(3)) > $(FLOW_BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/synth.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/$(1)/logs/synth.seconds
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/synth_stat.txt
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v
+endef
+
+# partition
+link_port_build := $(FLOW_BUILD)/link_port
+link_port_env := FLOW_SDC=$(LINK_PORT_SDC) \
+  FLOW_MACRO_LEFS="$(flow_asap7)/lef/fakeregfile_128x64.lef" \
+  FLOW_MACRO_LIBS="$(flow_asap7)/lib/NLDM/fakeregfile_128x64.lib" \
+  FLOW_BLOCK_LIBS_SLOW= FLOW_BLOCK_LIBS_FAST=
+
+$(link_port_build)/synth.inputs: FORCE
+	@$(FLOW_PYTHON) flow/stamp.py $@ --design $(LINK_PORT_DESIGN) $(LINK_PORT_SDC) flow/files.py \
+	  $(wildcard constraints/link_port.*.sdc) flow/link_port/config.mk --setting "dont_use=$(flow_dont_use)"
+
+$(link_port_build)/synth.v: $(link_port_build)/synth.inputs
+	$(call flow_synth,link_port,$(LINK_PORT_DESIGN),$(LINK_PORT_SDC))
+
+$(link_port_build)/%.inputs: FORCE
+	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(LINK_PORT_SDC) $(wildcard constraints/link_port.*.sdc) \
+	  flow/link_port/settings.tcl $(wildcard flow/link_port/$*.tcl) $(if $(filter checks,$*),$(flow_checks))
+
+$(link_port_build)/floorplan.odb: $(link_port_build)/synth.v $(link_port_build)/floorplan.inputs
+	$(link_port_env) flow/stage.sh link_port floorplan flow/link_port/floorplan.tcl $<
+
+$(link_port_build)/pdn.odb: $(link_port_build)/floorplan.odb $(link_port_build)/pdn.inputs
+	$(link_port_env) flow/stage.sh link_port pdn flow/link_port/pdn.tcl $<
+
+$(link_port_build)/global_place.odb: $(link_port_build)/pdn.odb $(link_port_build)/global_place.inputs
+	$(link_port_env) flow/stage.sh link_port global_place flow/scripts/global_place.tcl $<
+
+$(link_port_build)/place.odb: $(link_port_build)/global_place.odb $(link_port_build)/place.inputs
+	$(link_port_env) flow/stage.sh link_port place flow/scripts/place.tcl $<
+
+$(link_port_build)/place.png: $(link_port_build)/place.odb
+	$(link_port_env) QT_QPA_PLATFORM=offscreen flow/stage.sh link_port image flow/scripts/image.tcl $<
+
+.PHONY: synth-link_port floorplan-link_port pdn-link_port global_place-link_port place-link_port image-link_port
+synth-link_port: $(link_port_build)/synth.v
+floorplan-link_port: $(link_port_build)/floorplan.odb
+pdn-link_port: $(link_port_build)/pdn.odb
+global_place-link_port: $(link_port_build)/global_place.odb
+place-link_port: $(link_port_build)/place.odb
+image-link_port: $(link_port_build)/place.png
+
+# top: the partition enters as the abstract and timing views of its placed database
+permuter_build := $(FLOW_BUILD)/permuter
+permuter_block_views := $(link_port_build)/link_port.lef $(link_port_build)/link_port_slow.lib \
+  $(link_port_build)/link_port_fast.lib
+permuter_env := FLOW_SDC=$(PERMUTER_SDC) \
+  FLOW_MACRO_LEFS="$(flow_asap7)/lef/fakeregfile_64x64.lef $(link_port_build)/link_port.lef" \
+  FLOW_MACRO_LIBS="$(flow_asap7)/lib/NLDM/fakeregfile_64x64.lib" \
+  FLOW_BLOCK_LIBS_SLOW=$(link_port_build)/link_port_slow.lib \
+  FLOW_BLOCK_LIBS_FAST=$(link_port_build)/link_port_fast.lib
+
+$(permuter_block_views) &: $(link_port_build)/place.odb $(link_port_build)/abstract.inputs
+	$(link_port_env) FLOW_CORNERS=slow flow/stage.sh link_port abstract_slow flow/scripts/abstract.tcl $<
+	$(link_port_env) FLOW_CORNERS=fast flow/stage.sh link_port abstract_fast flow/scripts/abstract.tcl $<
+
+$(permuter_build)/synth.inputs: FORCE
+	@$(FLOW_PYTHON) flow/stamp.py $@ --design $(PERMUTER_DESIGN) $(PERMUTER_SDC) flow/files.py \
+	  $(wildcard constraints/permuter.*.sdc) flow/permuter/config.mk --setting "dont_use=$(flow_dont_use)"
+
+$(permuter_build)/synth.v: $(permuter_build)/synth.inputs
+	$(call flow_synth,permuter,$(PERMUTER_DESIGN),$(PERMUTER_SDC))
+
+$(permuter_build)/%.inputs: FORCE
+	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(PERMUTER_SDC) $(wildcard constraints/permuter.*.sdc) \
+	  flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) $(if $(filter checks,$*),$(flow_checks))
+
+$(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs
+	$(permuter_env) flow/stage.sh permuter floorplan flow/permuter/floorplan.tcl $<
+
+$(permuter_build)/pdn.odb: $(permuter_build)/floorplan.odb $(permuter_build)/pdn.inputs
+	$(permuter_env) flow/stage.sh permuter pdn flow/permuter/pdn.tcl $<
+
+$(permuter_build)/global_place.odb: $(permuter_build)/pdn.odb $(permuter_build)/global_place.inputs
+	$(permuter_env) flow/stage.sh permuter global_place flow/scripts/global_place.tcl $<
+
+$(permuter_build)/place.odb: $(permuter_build)/global_place.odb $(permuter_build)/place.inputs
+	$(permuter_env) flow/stage.sh permuter place flow/scripts/place.tcl $<
+
+$(permuter_build)/place.png: $(permuter_build)/place.odb
+	$(permuter_env) QT_QPA_PLATFORM=offscreen flow/stage.sh permuter image flow/scripts/image.tcl $<
+
+.PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
+synth-permuter: $(permuter_build)/synth.v
+floorplan-permuter: $(permuter_build)/floorplan.odb
+pdn-permuter: $(permuter_build)/pdn.odb
+global_place-permuter: $(permuter_build)/global_place.odb
+place-permuter: $(permuter_build)/place.odb
+image-permuter: $(permuter_build)/place.png
+
+# checks on a placed level
+$(link_port_build)/checks.txt: $(link_port_build)/global_place.odb $(link_port_build)/checks.inputs
+	$(link_port_env) flow/check.sh link_port global_place
+
+$(permuter_build)/checks.txt: $(permuter_build)/global_place.odb $(permuter_build)/checks.inputs
+	$(permuter_env) flow/check.sh permuter global_place
+
+.PHONY: check-link_port check-permuter ci-flow
+check-link_port: $(link_port_build)/checks.txt
+check-permuter: $(permuter_build)/checks.txt
+
+ci-flow: check-link_port
+
+.PHONY: FORCE
+FORCE:

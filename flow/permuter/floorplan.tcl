@@ -1,0 +1,184 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/outline.tcl
+source $::env(FLOW_DIR)/scripts/scan_swap.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set top_margin 0.540
+
+# partitions by port, from the link pins that they drive
+set ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "link_port"} {
+    continue
+  }
+  set net [[$inst findITerm tx_fclk] getNet]
+  set port -1
+  foreach bterm [$net getBTerms] {
+    regexp {^p([0-9]+)_tx_fclk$} [$bterm getName] -> port
+  }
+  if {$port < 0} {
+    error "partition [$inst getName] drives no p*_tx_fclk pin"
+  }
+  dict set ports $port $inst
+}
+if {[dict size $ports] != $partitions} {
+  error "expected $partitions partitions, found [dict size $ports]"
+}
+set partition_master [[ord::get_db] findMaster link_port]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# outline: the partition row sets the width; the strip above it holds the
+# top's own cells and the landing buffers at the utilization target, but
+# never less than the landing macros need
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq "link_port"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set width [expr {$partitions * $partition_width + ($partitions - 1) * $channel}]
+set own_area [expr {($cell_area + $macro_area) / $top_utilization}]
+set lift 0.540
+set height [expr {($partitions * $partition_width * $partition_height + $own_area) / $width}]
+set height [expr {max($height, $lift + $partition_height + $top_strip_min + $top_margin)}]
+set height [expr {round($height / $row_height) * $row_height}]
+set strip [expr {$height - $lift - $partition_height}]
+set own [expr {$width * $height - $partitions * $partition_width * $partition_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, strip %.3f um, own area %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area $width $height $strip $own [expr {100 * ($cell_area + $macro_area) / $own}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0 $width [expr {$height - $top_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set core_left 0.0
+
+# partitions in port order from the west, each lifted off the die edge so
+# that its link pins meet the top's pins through a short stub
+dict for {port inst} $ports {
+  set x [expr {$port * ($partition_width + $channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $lift] -orientation R0 -exact
+}
+set strip_bottom [expr {$lift + $partition_height}]
+
+# landing buffers: each port's pair back to back over its partition's receive
+# half, pins facing out to the logic on either side
+set macro_width 8.360
+set macro_height 28.000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  if {![regexp {u_landing([0-9]+)\.u_sram\.u_(low|high)$} [$inst getName] -> port half]} {
+    error "landing macro [$inst getName] has no port in its name"
+  }
+  set centre [expr {$port * ($partition_width + $channel) + 0.75 * $partition_width}]
+  set y [expr {$strip_bottom + ($strip - $top_margin - $macro_height) / 2}]
+  if {$half eq "low"} {
+    place_macro -macro_name [$inst getName] -location [list [expr {$centre - $macro_width}] $y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $centre $y] -orientation MY
+  }
+  lappend landing($port) $inst
+}
+
+# rows, end caps and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+source $::env(FLOW_DIR)/scripts/pins.tcl
+set strap_origin [expr {$core_left + $strap_offset - $strap_width / 2}]
+
+# south edge: each link pin straight under the partition pin that it feeds
+set transform_pins {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^p[0-9]+_} [$bterm getName]]} {
+    continue
+  }
+  set target ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "link_port"} {
+      set target $iterm
+    }
+  }
+  if {$target eq ""} {
+    error "pins: [$bterm getName] reaches no partition"
+  }
+  set box [$target getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.192} \
+    -force_to_die_boundary
+  lappend transform_pins [$bterm getName]
+}
+
+# north edge: groups in order from the west, each centred where its logic is
+# and pushed east only where it would overlap the one before
+proc bus {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+set pin_pitch 0.080
+set groups {}
+set test [concat [bus h*] irq [bus scan_*] test_mode]
+lappend groups [list $test [expr {$pin_pitch * [llength $test] / 2 + 1.0}]]
+for {set port 0} {$port < $partitions} {incr port} {
+  set names [concat [bus wr${port}_valid] [bus wr${port}_ready] [bus wr${port}_addr*] [bus wr${port}_data*]]
+  lappend groups [list $names [expr {$port * ($partition_width + $channel) + 0.75 * $partition_width}]]
+}
+set ingress [concat [bus route_*] [bus row0_*]]
+set ingress [concat $ingress core_clk core_rst_n [bus row1_*]]
+lappend groups [list $ingress [expr {$width / 2}]]
+
+set placed_north {}
+set edge 1.0
+foreach group [lsort -real -index 1 $groups] {
+  lassign $group names centre
+  set span [expr {$pin_pitch * [llength $names]}]
+  set from [expr {max($edge, $centre - $span / 2)}]
+  set to [expr {$from + $span}]
+  if {$to > $width - 1.0} {
+    error "pins: the north edge is full at [lindex $names 0]"
+  }
+  place_pin_row $names {M5 M3} $from $to $height
+  set edge [expr {$to + 0.5}]
+  set placed_north [concat $placed_north $names]
+}
+
+set placed [concat $transform_pins $placed_north]
+foreach port [get_ports *] {
+  if {[lsearch -exact $placed [get_full_name $port]] < 0} {
+    error "pins: port [get_full_name $port] has no place in the pin plan"
+  }
+}
+
+# keep-outs: a strip along each landing macro's pins stays free of logic in
+# global placement, for the hold buffers that its inputs need
+set pin_strip 3.0
+foreach port [array names landing] {
+  foreach inst $landing($port) {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + round($pin_strip * $dbu)}]
+    } else {
+      set x0 [expr {[$box xMin] - round($pin_strip * $dbu)}]
+      set x1 [$box xMin]
+    }
+    set soft [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $soft setSoft
+  }
+}
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,53 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/outline.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# micro-bumps: each rail on a 50 um square grid, the rails 25 um apart both ways
+set bump_pitch 50.0
+set bump_origin {25.0 25.0}
+set bump_offset 25.0
+
+# strip: rails on M1 and M2, straps on M5 and M6 as in the partitions; over the
+# whole die, M7 straps that cross the partitions' M6 pins, and M8 and M9 straps
+# that run under each rail's bumps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.7 -extend_to_boundary
+foreach {net shift} [list VDD 0.0 VSS $bump_offset] {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $bump_pitch -nets $net \
+    -offset [expr {[lindex $bump_origin 1] + $shift}] -extend_to_boundary
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
+    -offset [expr {[lindex $bump_origin 0] + $shift}] -extend_to_boundary
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default cut arrays break the via spacing rules above M6
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells link_port -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# landing buffers: their M4 rails meet the M5 straps that cross them
+define_pdn_grid -name landing -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid landing -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(FLOW_OUTPUT)
