@@ -17,7 +17,15 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # added to the functional delays where the flow reads both modes
 set tester [at_mean_arrival scan_clk]
 set tester_share [expr {0.3 * $scan_period}]
-set shift_inputs [get_ports -filter "direction == input" {core_rst_n link_rst_n scan_in* send_* recv_* ctrl_* rx_data*}]
+set shift_patterns {scan_in* send_* recv_* ctrl_* rx_data*}
+if {[info exists test_pins_free]} {
+  # in the flow's combined pass the reset ports keep only their functional bound, and scan_en,
+  # free there, is timed as a tester input so that every SE pin is constrained
+  lappend shift_patterns scan_en
+} else {
+  lappend shift_patterns core_rst_n link_rst_n
+}
+set shift_inputs [get_ports -filter "direction == input" $shift_patterns]
 set shift_outputs [all_outputs]
 set_input_delay {*}$tester -add_delay -max $tester_share $shift_inputs
 set_input_delay {*}$tester -add_delay -min 0 $shift_inputs

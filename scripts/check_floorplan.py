@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -299,4 +300,7 @@ else:
                   f"{name} at the west end of the north edge")
 
 print(f"{checks} checks, {len(misses)} misses")
-sys.exit(1 if misses else 0)
+sys.stdout.flush()
+
+# openroad -python turns SystemExit(0) into a failure, so leave through os._exit
+os._exit(1 if misses else 0)
