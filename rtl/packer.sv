@@ -1,0 +1,641 @@
+module packer
+  import edp_pkg::*;
+  import route_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
+  input  logic [PORTS-1:0] port_rst_n,
+  input  logic [3:0] core_id,
+  input  logic [1:0] tag,
+  input  logic rows_open,
+  input  logic [16:0] tokens,
+  input  logic batch_error,
+  input  logic batch_end,
+  input  logic [COUNTERS-1:0][COUNT_BITS-1:0] counts,
+  output logic rows_done,
+  output logic idle,
+  output logic over_count,
+  output logic row_length,
+  input  logic [1:0] row_tvalid,
+  output logic [1:0] row_tready,
+  input  logic [1:0] row_tlast,
+  input  logic [1:0][FLIT_BITS-1:0] row_tdata,
+  input  logic [1:0][15:0] row_tuser,
+  output logic [PORTS-1:0] send_row_valid,
+  input  logic [PORTS-1:0] send_row_ready,
+  output logic [PORTS-1:0][1:0] send_row_tag,
+  output logic [PORTS-1:0][3:0] send_row_expert0,
+  output logic [PORTS-1:0][COUNT_BITS-1:0] send_row_slot0,
+  output logic [PORTS-1:0] send_row_dual,
+  output logic [PORTS-1:0][3:0] send_row_expert1,
+  output logic [PORTS-1:0][COUNT_BITS-1:0] send_row_slot1,
+  output logic [PORTS-1:0] send_valid,
+  output logic [PORTS-1:0][FLIT_BITS-1:0] send_data,
+  input  logic [PORTS-1:0] send_ready
+);
+
+  localparam int LANES = 2;
+
+  // lane ingress
+  logic [LANES-1:0][16:0] quota;
+  logic [LANES-1:0] header_valid;
+  logic [LANES-1:0] lane_row_length;
+  logic [LANES-1:0] in_valid;
+  logic [LANES-1:0][FLIT_BITS-1:0] in_data;
+  logic [LANES-1:0] in_first;
+  logic [LANES-1:0] in_last;
+  logic [LANES-1:0] in_pop;
+
+  // lane 0 carries the even tokens, so it has the extra row of an odd list
+  assign quota[0] = (tokens + 17'd1) >> 1;
+  assign quota[1] = tokens >> 1;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ingress
+    row_ingress u_ingress (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .open(rows_open),
+      .quota(quota[lane]),
+      .close(batch_end),
+      .tvalid(row_tvalid[lane]),
+      .tready(row_tready[lane]),
+      .tlast(row_tlast[lane]),
+      .tdata(row_tdata[lane]),
+      .header_valid(header_valid[lane]),
+      .row_length(lane_row_length[lane]),
+      .out_valid(in_valid[lane]),
+      .out_data(in_data[lane]),
+      .out_first(in_first[lane]),
+      .out_last(in_last[lane]),
+      .out_pop(in_pop[lane])
+    );
+  end
+
+  // row headers, taken from tuser as the first beat is accepted
+  logic [LANES-1:0] raw_valid;
+  logic [LANES-1:0][15:0] raw_user;
+  logic header_turn;
+  logic [1:0] header_wait;
+  logic header_go;
+  logic [15:0] header_user;
+
+  // headers alternate between lanes in token order; each takes two cycles on the
+  // one slot port, and the next waits until both copies are written back
+  assign header_go = raw_valid[header_turn] && header_wait == 2'd0;
+  assign header_user = raw_user[header_turn];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || batch_end) begin
+        raw_valid[lane] <= 1'b0;
+      end else if (header_valid[lane]) begin
+        raw_valid[lane] <= 1'b1;
+      end else if (header_go && header_turn == 1'(lane)) begin
+        raw_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (header_valid[lane]) begin
+        raw_user[lane] <= row_tuser[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      header_turn <= 1'b0;
+      header_wait <= '0;
+    end else if (header_go) begin
+      header_turn <= !header_turn;
+      header_wait <= 2'd3;
+    end else if (header_wait != 2'd0) begin
+      header_wait <= header_wait - 1'b1;
+    end
+  end
+
+  // header decode; the chiplet behind each port is kept in flops, since the ID
+  // changes only between batches
+  logic [PORTS-1:0][3:0] port_chiplet;
+  logic [COUNTERS-1:0] remote_counter;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n) begin
+        port_chiplet[p] <= '0;
+      end else begin
+        port_chiplet[p] <= chiplet_of_port(core_id, 3'(p));
+      end
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (!rst_n) begin
+        remote_counter[k] <= 1'b0;
+      end else begin
+        remote_counter[k] <= k / EXPERTS != int'(core_id);
+      end
+    end
+  end
+
+  function automatic logic [PORTS-1:0] port_hit(
+    input logic [PORTS-1:0][3:0] chiplets,
+    input logic [7:0] id
+  );
+    logic [PORTS-1:0] hit;
+    for (int p = 0; p < PORTS; p++) begin
+      hit[p] = id_valid(id) && id[7:4] == chiplets[p];
+    end
+    return hit;
+  endfunction
+
+  logic [7:0] id_a;
+  logic [7:0] id_b;
+  logic [PORTS-1:0] port_a;
+  logic [PORTS-1:0] port_b;
+  logic remote_a;
+  logic remote_b;
+
+  assign id_a = header_user[7:0];
+  assign id_b = header_user[15:8];
+  assign port_a = port_hit(port_chiplet, id_a);
+  assign port_b = id_b != id_a ? port_hit(port_chiplet, id_b) : '0;
+  assign remote_a = |port_a;
+  assign remote_b = |port_b;
+
+  // decode register, then copy A reads the slot table and copy B in the next cycle
+  logic read_first;
+  logic read_second;
+  logic read_lane;
+  logic [COUNTERS-1:0] read_select;
+  logic [COUNTERS-1:0] second_select;
+  logic [PORTS-1:0] decode_port_a;
+  logic [PORTS-1:0] decode_port_b;
+  logic [3:0] decode_expert_a;
+  logic [3:0] decode_expert_b;
+  logic decode_dual;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      read_first <= 1'b0;
+      read_second <= 1'b0;
+      read_lane <= 1'b0;
+      read_select <= '0;
+      second_select <= '0;
+    end else begin
+      read_first <= header_go;
+      read_second <= read_first;
+      if (header_go) begin
+        read_lane <= header_turn;
+        read_select <= id_select(id_a) & remote_counter;
+        second_select <= id_b != id_a ? id_select(id_b) & remote_counter : '0;
+      end else if (read_first) begin
+        read_select <= second_select;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_go) begin
+      decode_port_a <= port_a;
+      decode_port_b <= port_b;
+      decode_expert_a <= id_a[3:0];
+      decode_expert_b <= id_b[3:0];
+      decode_dual <= remote_a && remote_b && id_a[7:4] == id_b[7:4];
+    end
+  end
+
+  // one bit of select per (chiplet, expert); a slot not written in this batch reads 0
+  function automatic logic [COUNT_BITS-1:0] pick(
+    input logic [COUNTERS-1:0] select,
+    input logic [COUNTERS-1:0][COUNT_BITS-1:0] values
+  );
+    logic [COUNT_BITS-1:0] value;
+    value = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      value = value | (values[k] & {COUNT_BITS{select[k]}});
+    end
+    return value;
+  endfunction
+
+  logic [COUNTERS-1:0][COUNT_BITS-1:0] slot;
+  logic [COUNTERS-1:0] written;
+  logic [COUNTERS-1:0] exhausted;
+  logic [COUNTERS-1:0] over_now;
+  logic [COUNT_BITS-1:0] slot_read;
+  logic [COUNT_BITS-1:0] count_read;
+
+  // a counter is over once its slot reaches its count, or from the start for a count of 0
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      over_now[k] = written[k] ? exhausted[k] : counts[k] == '0;
+    end
+  end
+
+  assign slot_read = pick(read_select & written, slot);
+  assign count_read = pick(read_select, counts);
+
+  // header results, one per lane, held until the row starts; a copy whose slot
+  // reaches the count that was sent is marked over
+  logic [LANES-1:0] result_valid;
+  logic [LANES-1:0][COUNT_BITS-1:0] result_slot_a;
+  logic [LANES-1:0][COUNT_BITS-1:0] result_slot_b;
+  logic [LANES-1:0] result_over_a;
+  logic [LANES-1:0] result_over_b;
+  logic [LANES-1:0][PORTS-1:0] result_port_a;
+  logic [LANES-1:0][PORTS-1:0] result_port_b;
+  logic [LANES-1:0][3:0] result_expert_a;
+  logic [LANES-1:0][3:0] result_expert_b;
+  logic [LANES-1:0] result_dual;
+  logic [LANES-1:0] commit;
+  logic slot_over;
+
+  assign slot_over = (read_select & over_now) != '0;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n || batch_end) begin
+        result_valid[lane] <= 1'b0;
+      end else if (read_second && read_lane == 1'(lane)) begin
+        result_valid[lane] <= 1'b1;
+      end else if (commit[lane]) begin
+        result_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (read_first && read_lane == 1'(lane)) begin
+        result_slot_a[lane] <= slot_read;
+        result_over_a[lane] <= slot_over;
+        result_port_a[lane] <= decode_port_a;
+        result_port_b[lane] <= decode_port_b;
+        result_expert_a[lane] <= decode_expert_a;
+        result_expert_b[lane] <= decode_expert_b;
+        result_dual[lane] <= decode_dual;
+      end
+      if (read_second && read_lane == 1'(lane)) begin
+        result_slot_b[lane] <= slot_read;
+        result_over_b[lane] <= slot_over;
+      end
+    end
+  end
+
+  // slot write, a cycle after each read; a batch holds at most 65,535 tokens, so
+  // no slot wraps
+  logic write_valid;
+  logic [COUNTERS-1:0] write_select;
+  logic [COUNT_BITS-1:0] write_base;
+  logic [COUNT_BITS-1:0] write_count;
+  logic [COUNT_BITS-1:0] write_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      write_valid <= 1'b0;
+      write_select <= '0;
+      write_base <= '0;
+      write_count <= '0;
+    end else begin
+      write_valid <= read_first || read_second;
+      write_select <= read_select;
+      write_base <= slot_read;
+      write_count <= count_read;
+    end
+  end
+
+  assign write_slot = write_base + 1'b1;
+
+  // the over flag follows the slot by a cycle
+  logic over_valid;
+  logic [COUNTERS-1:0] over_select;
+  logic over_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      over_valid <= 1'b0;
+      over_select <= '0;
+      over_value <= 1'b0;
+    end else begin
+      over_valid <= write_valid;
+      over_select <= write_select;
+      over_value <= write_slot >= write_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (!rst_n || batch_end) begin
+        written[k] <= 1'b0;
+        exhausted[k] <= 1'b0;
+      end else begin
+        if (write_valid && write_select[k]) begin
+          written[k] <= 1'b1;
+        end
+        if (over_valid && over_select[k]) begin
+          exhausted[k] <= over_value;
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_slot
+    gated_register #(.WIDTH(COUNT_BITS)) u_slot (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write_valid && write_select[k]),
+      .test_enable(test_enable),
+      .d(write_slot),
+      .q(slot[k])
+    );
+  end
+
+  // ready views, one stage at the port group and one here
+  logic [PORTS-1:0] ready_near;
+  logic [PORTS-1:0] row_ready_near;
+  logic [PORTS-1:0] ready_view;
+  logic [PORTS-1:0] row_ready_view;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_rst_n[p]) begin
+        ready_near[p] <= 1'b0;
+        row_ready_near[p] <= 1'b0;
+        ready_view[p] <= 1'b0;
+        row_ready_view[p] <= 1'b0;
+      end else begin
+        ready_near[p] <= send_ready[p];
+        row_ready_near[p] <= send_row_ready[p];
+        ready_view[p] <= ready_near[p];
+        row_ready_view[p] <= row_ready_near[p];
+      end
+    end
+  end
+
+  // two hold stages cover the header decode and its two slot cycles
+  logic [LANES-1:0][1:0] hold_valid;
+  logic [LANES-1:0][1:0][FLIT_BITS+1:0] hold_beat;
+  logic [LANES-1:0][1:0] hold_load;
+  logic [LANES-1:0] start_valid;
+  logic [LANES-1:0][FLIT_BITS-1:0] start_data;
+  logic [LANES-1:0] start_first;
+  logic [LANES-1:0] start_last;
+  logic [LANES-1:0] start_load;
+  logic [LANES-1:0] stream;
+  logic [LANES-1:0] advance;
+  logic [LANES-1:0][PORTS-1:0] row_mask;
+  logic [PORTS-1:0] owned;
+  logic commit_turn;
+
+  // row start: candidate ports free and ready, in token order
+  logic [LANES-1:0][PORTS-1:0] candidate;
+  logic [LANES-1:0] ports_clear;
+  logic [LANES-1:0] over_a;
+  logic [LANES-1:0] over_b;
+  logic [LANES-1:0] keep_a;
+  logic [LANES-1:0] keep_b;
+  logic [LANES-1:0] keep_dual;
+  logic [LANES-1:0][PORTS-1:0] mask_a;
+  logic [LANES-1:0][PORTS-1:0] mask_b;
+  logic [LANES-1:0][PORTS-1:0] new_mask;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      candidate[lane] = result_port_a[lane] | result_port_b[lane];
+      ports_clear[lane] = (candidate[lane] & owned) == '0 &&
+                          (candidate[lane] & ~(ready_view & row_ready_view)) == '0;
+      commit[lane] = start_valid[lane] && start_first[lane] && result_valid[lane] &&
+                     commit_turn == 1'(lane) && (batch_error || ports_clear[lane]);
+      stream[lane] = start_valid[lane] && !start_first[lane] && (row_mask[lane] & ~ready_view) == '0;
+      advance[lane] = commit[lane] || stream[lane];
+      start_load[lane] = !start_valid[lane] || advance[lane];
+      hold_load[lane][1] = !hold_valid[lane][1] || start_load[lane];
+      hold_load[lane][0] = !hold_valid[lane][0] || hold_load[lane][1];
+      in_pop[lane] = in_valid[lane] && hold_load[lane][0];
+
+      // a copy past the count that was sent is dropped; after an error none is opened
+      over_a[lane] = result_over_a[lane];
+      over_b[lane] = result_over_b[lane];
+      keep_a[lane] = |result_port_a[lane] && !over_a[lane] && !batch_error;
+      keep_b[lane] = |result_port_b[lane] && !over_b[lane] && !batch_error;
+      keep_dual[lane] = result_dual[lane] && keep_a[lane] && keep_b[lane];
+      mask_a[lane] = keep_a[lane] ? result_port_a[lane] : '0;
+      mask_b[lane] = keep_b[lane] && !keep_dual[lane] ? result_port_b[lane] : '0;
+      new_mask[lane] = mask_a[lane] | mask_b[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        hold_valid[lane] <= '0;
+        start_valid[lane] <= 1'b0;
+      end else begin
+        if (hold_load[lane][0]) begin
+          hold_valid[lane][0] <= in_valid[lane];
+        end
+        if (hold_load[lane][1]) begin
+          hold_valid[lane][1] <= hold_valid[lane][0];
+        end
+        if (start_load[lane]) begin
+          start_valid[lane] <= hold_valid[lane][1];
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    gated_register #(.WIDTH(FLIT_BITS + 2)) u_hold0 (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(hold_load[lane][0] && in_valid[lane]),
+      .test_enable(test_enable),
+      .d({in_first[lane], in_last[lane], in_data[lane]}),
+      .q(hold_beat[lane][0])
+    );
+
+    gated_register #(.WIDTH(FLIT_BITS + 2)) u_hold1 (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(hold_load[lane][1] && hold_valid[lane][0]),
+      .test_enable(test_enable),
+      .d(hold_beat[lane][0]),
+      .q(hold_beat[lane][1])
+    );
+
+    gated_register #(.WIDTH(FLIT_BITS + 2)) u_start (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(start_load[lane] && hold_valid[lane][1]),
+      .test_enable(test_enable),
+      .d(hold_beat[lane][1]),
+      .q({start_first[lane], start_last[lane], start_data[lane]})
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      commit_turn <= 1'b0;
+    end else if (|commit) begin
+      commit_turn <= !commit_turn;
+    end
+  end
+
+  // port ownership, one row at a time; a link reset drops the rest of the copy
+  logic [PORTS-1:0] claim;
+  logic [PORTS-1:0] free;
+
+  always_comb begin
+    claim = '0;
+    free = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      claim = claim | (commit[lane] ? new_mask[lane] : '0);
+      free = free | (stream[lane] && start_last[lane] ? row_mask[lane] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_rst_n[p]) begin
+        owned[p] <= 1'b0;
+      end else begin
+        owned[p] <= claim[p] || (owned[p] && !free[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_rst_n[p]) begin
+          row_mask[lane][p] <= 1'b0;
+        end else if (commit[lane]) begin
+          row_mask[lane][p] <= new_mask[lane][p];
+        end else if (stream[lane] && start_last[lane]) begin
+          row_mask[lane][p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // rows taken
+  logic [LANES-1:0][16:0] rows_pending;
+  logic opened;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      rows_pending <= '0;
+      opened <= 1'b0;
+    end else if (rows_open) begin
+      rows_pending <= quota;
+      opened <= 1'b1;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stream[lane] && start_last[lane]) begin
+          rows_pending[lane] <= rows_pending[lane] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // one cycle late, and never true in the cycle after the rows open
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_end) begin
+      rows_done <= 1'b0;
+    end else begin
+      rows_done <= opened && rows_pending[0] == '0 && rows_pending[1] == '0;
+    end
+  end
+
+  // lane output stage
+  logic [LANES-1:0] out_valid;
+  logic [LANES-1:0][FLIT_BITS-1:0] out_data;
+  logic [LANES-1:0][PORTS-1:0] out_mask;
+  logic [LANES-1:0] out_start;
+  logic [LANES-1:0][PORTS-1:0] out_mask_a;
+  logic [LANES-1:0][3:0] out_expert_a;
+  logic [LANES-1:0][3:0] out_expert_b;
+  logic [LANES-1:0][COUNT_BITS-1:0] out_slot_a;
+  logic [LANES-1:0][COUNT_BITS-1:0] out_slot_b;
+  logic [LANES-1:0] out_dual;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        out_valid[lane] <= 1'b0;
+        out_start[lane] <= 1'b0;
+      end else begin
+        out_valid[lane] <= advance[lane];
+        out_start[lane] <= commit[lane];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_rst_n[p]) begin
+          out_mask[lane][p] <= 1'b0;
+        end else if (commit[lane]) begin
+          out_mask[lane][p] <= new_mask[lane][p];
+        end else begin
+          out_mask[lane][p] <= stream[lane] && row_mask[lane][p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_data[lane] <= start_data[lane];
+      if (commit[lane]) begin
+        out_mask_a[lane] <= mask_a[lane];
+        out_expert_a[lane] <= result_expert_a[lane];
+        out_expert_b[lane] <= result_expert_b[lane];
+        out_slot_a[lane] <= result_slot_a[lane];
+        out_slot_b[lane] <= result_slot_b[lane];
+        out_dual[lane] <= keep_dual[lane];
+      end
+    end
+  end
+
+  // port group stage, then into the partitions; data and descriptor are qualified by their valids
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_rst_n[p]) begin
+        send_valid[p] <= 1'b0;
+        send_row_valid[p] <= 1'b0;
+      end else begin
+        send_valid[p] <= (out_valid[0] && out_mask[0][p]) || (out_valid[1] && out_mask[1][p]);
+        send_row_valid[p] <= (out_start[0] && out_mask[0][p]) || (out_start[1] && out_mask[1][p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic lane;
+      lane = out_mask[1][p];
+      send_data[p] <= out_data[lane];
+      send_row_tag[p] <= tag;
+      send_row_expert0[p] <= out_mask_a[lane][p] ? out_expert_a[lane] : out_expert_b[lane];
+      send_row_slot0[p] <= out_mask_a[lane][p] ? out_slot_a[lane] : out_slot_b[lane];
+      send_row_dual[p] <= out_dual[lane];
+      send_row_expert1[p] <= out_expert_b[lane];
+      send_row_slot1[p] <= out_slot_b[lane];
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      over_count <= 1'b0;
+      row_length <= 1'b0;
+    end else begin
+      over_count <= (commit[0] && !batch_error && ((|result_port_a[0] && over_a[0]) || (|result_port_b[0] && over_b[0]))) ||
+                    (commit[1] && !batch_error && ((|result_port_a[1] && over_a[1]) || (|result_port_b[1] && over_b[1])));
+      row_length <= |lane_row_length;
+    end
+  end
+
+  assign idle = in_valid == '0 && hold_valid == '0 && start_valid == '0 && out_valid == '0 &&
+                send_valid == '0 && raw_valid == '0 && !read_first && !read_second && result_valid == '0;
+
+endmodule
