@@ -25,3 +25,7 @@ early-link_port: $(FLOW_BUILD)/link_port/global_place.odb
 
 early-permuter: $(FLOW_BUILD)/permuter/synth.v
 	signoff run signoff/permuter.toml --early $<
+
+# protocol models, outside CI (rumur from Debian's packages)
+model:
+	model/murphi/run_models.sh build/model
