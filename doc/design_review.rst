@@ -132,3 +132,40 @@ it. Bench runs are named by their plusargs.
      - The write-port output register is kept out of the link reset; an
        offered flit stays until taken and the frames behind it are dropped.
      - ``test=resets`` (stable valid across a link reset)
+   * - A flit kept on offer across a link reset still held an address that
+       the next batch's OFFSETS handed out again.
+     - function
+     - OFFSETS also wait for every write-port register to be empty (plan,
+       Rules from the protocol model, rule 1).
+     - message model; bench test open
+   * - An ABORT of the next batch, met while this batch still drained, was
+       ignored, and the responder then waited for ever.
+     - deadlock
+     - An ABORT with the next tag is kept and fails that batch at its start
+       (rule 2).
+     - message model; bench test open
+   * - An ABORT skipped for want of a control credit left one chiplet
+       waiting for offsets.
+     - deadlock
+     - An ABORT waits for the credit and displaces the failed batch's
+       COUNTS or OFFSETS (rule 3).
+     - message model; bench test open
+   * - Two chiplets that ended a failed batch at different times drifted two
+       tags apart, which a 2-bit tag cannot tell from two ahead.
+     - deadlock
+     - A failed batch ends only once every peer has been heard from (rule 4).
+     - message model; bench test open
+   * - A late OFFSETS of a failed batch arrived in the next one.
+     - function
+     - Frames of the previous tag are ignored (rule 5).
+     - message model; bench test open
+   * - A core reset of one chiplet alone restarted its tag at 0 under
+       running peers.
+     - function
+     - Every chiplet is core reset together (rule 6).
+     - message model; ``test=resets`` restarts the bench's peers at tag 0
+   * - The flit kept across a link reset was counted as a release, so the
+       peer saw more credits than frames sent.
+     - function
+     - It is written out but not counted (rule 7).
+     - both models; bench test open

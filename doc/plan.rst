@@ -184,6 +184,34 @@ An ABORT whose tag is not the current one is ignored. The tag then advances as
 after a clean batch, so every chiplet restarts at the same tag. Rows that had
 landed in an aborted batch are not valid.
 
+Rules from the protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message and landing models (``make model``) found that the rules above
+deadlock or hand out an address twice unless the following also hold. They
+are part of this specification.
+
+1. OFFSETS also wait until every write-port output register is empty, since
+   a flit kept on offer across a link reset still holds its address.
+2. An ABORT with the next tag is kept, and that batch ends in error as soon as
+   it starts.
+3. An ABORT is never skipped for want of a control credit. It waits for the
+   credit, and COUNTS or OFFSETS of the failed batch that still wait for it
+   are dropped in its favour.
+4. A batch that failed ends only once every peer has been heard from, with a
+   COUNTS, OFFSETS or ABORT of the current tag or a COUNTS or ABORT of the
+   next, so that no two chiplets drift two tags apart.
+5. COUNTS, OFFSETS and ABORT with the previous tag are ignored.
+6. Every chiplet of the package is core reset together, since a core reset
+   restarts the tag at 0.
+7. A flit kept on offer across a link reset is written out when taken, but
+   counts neither in the release count nor in RECEIVED_FRAMES.
+
+A data frame counts toward RECEIVED_FRAMES only with the current tag. A
+reset of a link, or an ABORT, while a chiplet waits for its first apply fails
+batch 0. After a CRC error the port's credits stop, so software or the PHY
+must reset that link before the batch can end.
+
 Link word and frames
 --------------------
 

@@ -42,7 +42,7 @@ module ahb_regs
     STATE_CORE_DONE
   } state_t;
 
-  // crossings from core_clk; they and their hclk partners reset with the core only
+  // crossings from core_clk, which reset with the core alone, as do their partners here
   logic done_sync;
   logic apply_ack_sync;
   logic [31:0] data_sync;
@@ -85,7 +85,7 @@ module ahb_regs
 
   assign word = haddr[11:2];
   assign transfer = hsel && hready && htrans[1];
-  assign word_config = word inside {WORD_ID, WORD_CTRL, WORD_IRQ_STATUS, WORD_IRQ_ENABLE};
+  assign word_config = word == WORD_ID || word == WORD_CTRL || word == WORD_IRQ_STATUS || word == WORD_IRQ_ENABLE;
 
   always_comb begin
     word_core = word == 10'h002 || (word >= 10'h010 && word < 10'h010 + 10'(PORTS)) ||
@@ -129,7 +129,11 @@ module ahb_regs
           end
         end
         STATE_CORE_REQUEST: begin
-          state <= core_up ? STATE_CORE_WAIT : STATE_ERROR;
+          if (core_up) begin
+            state <= STATE_CORE_WAIT;
+          end else begin
+            state <= STATE_ERROR;
+          end
         end
         STATE_CORE_WAIT: begin
           if (!core_up) begin
@@ -140,7 +144,11 @@ module ahb_regs
         end
         STATE_CORE_CAPTURE: begin
           core_value <= data_sync;
-          state <= core_up ? STATE_CORE_DONE : STATE_ERROR;
+          if (core_up) begin
+            state <= STATE_CORE_DONE;
+          end else begin
+            state <= STATE_ERROR;
+          end
         end
         default: begin
           state <= STATE_IDLE;
@@ -160,8 +168,8 @@ module ahb_regs
     end
   end
 
-  assign hreadyout = state inside {STATE_IDLE, STATE_ERROR_END, STATE_CORE_DONE};
-  assign hresp = state inside {STATE_ERROR, STATE_ERROR_END};
+  assign hreadyout = state == STATE_IDLE || state == STATE_ERROR_END || state == STATE_CORE_DONE;
+  assign hresp = state == STATE_ERROR || state == STATE_ERROR_END;
 
   // read request to the core
   always_ff @(posedge hclk) begin

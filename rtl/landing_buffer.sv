@@ -77,16 +77,17 @@ module landing_buffer
     );
   end
 
-  // head is {frame, flit} of the flit that the macro output holds when held is set;
-  // frames between the write pointer and the head frame are complete
+  // head is {frame, flit} of the flit that the macro output holds when held is set,
+  // and the frames from the head up to the write pointer are complete
   assign head_next = head + 1'b1;
   assign here_ready = write_frame != head[6:3] && good[head[5:3]];
   assign next_ready = write_frame != head_next[6:3] && good[head_next[5:3]];
 
-  // wr_ready arrives late, so it only picks between two addresses prepared from flops;
-  // reading the held flit again leaves the macro output as it is
+  // wr_ready arrives late, so it only picks between two addresses prepared from
+  // flops, and reading the held flit again leaves the macro output as it is
+  // the reset is asserted without a clock, so it also blocks the first edge's load
   assign take = wr_valid && wr_ready;
-  assign load = held && (!wr_valid || take);
+  assign load = held && port_rst_n && (!wr_valid || take);
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -111,7 +112,7 @@ module landing_buffer
     .rdata(read_data)
   );
 
-  // write port: the offered flit survives a link reset, its release does not
+  // write port, whose offered flit survives a link reset while its release does not
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;

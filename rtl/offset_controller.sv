@@ -92,9 +92,8 @@ module offset_controller
   logic abort_seen;
 
   assign rx_take = ctrl_rx_valid & ctrl_rx_ready;
-  assign responding = engine inside {ENGINE_TOTAL_LOAD, ENGINE_TOTAL_ADD, ENGINE_BASE_LOAD, ENGINE_BASE_PICK,
-                                     ENGINE_BASE_SUB, ENGINE_BASE_ADD,
-                                     ENGINE_EXPECT, ENGINE_OFFSET_LOAD, ENGINE_OFFSET_SEND, ENGINE_OFFSET_ADD};
+  assign responding = engine != ENGINE_IDLE && engine != ENGINE_COUNTS_LOAD && engine != ENGINE_COUNTS_SEND &&
+                      engine != ENGINE_ABORT;
 
   always_comb begin
     abort_seen = 1'b0;
@@ -304,16 +303,15 @@ module offset_controller
   logic respond_ready;
   logic respond_start;
   logic [PORTS-1:0] tx_take;
-
   logic [2:0] source_port;
   logic source_own;
 
   // source chiplet of the responder passes, 0 to 8 in order
   always_comb begin
     source_next = source;
-    if (batch_end || engine inside {ENGINE_IDLE, ENGINE_EXPECT}) begin
+    if (batch_end || engine == ENGINE_IDLE || engine == ENGINE_EXPECT) begin
       source_next = '0;
-    end else if (engine inside {ENGINE_TOTAL_ADD, ENGINE_OFFSET_ADD} && source != 4'(CHIPLETS - 1)) begin
+    end else if ((engine == ENGINE_TOTAL_ADD || engine == ENGINE_OFFSET_ADD) && source != 4'(CHIPLETS - 1)) begin
       source_next = source + 1'b1;
     end
   end
@@ -326,8 +324,8 @@ module offset_controller
     end
   end
 
-  // row selections are registered; the counts port moves two cycles before its next
-  // frame is loaded, and the source one cycle before its row
+  // the row selections are registered, since the counts port moves two cycles before
+  // its next frame is loaded and the source one cycle before its row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       route_chiplet <= '0;
@@ -339,6 +337,7 @@ module offset_controller
       source_own <= source_next == core_id;
     end
   end
+
   assign route_row = chiplet_row(counts, route_chiplet);
   assign source_row = source_own ? route_row : store[source_port];
   assign tx_take = ctrl_tx_valid & ctrl_tx_ready;
@@ -357,7 +356,7 @@ module offset_controller
   // responder row
   logic row_load;
 
-  assign row_load = engine inside {ENGINE_TOTAL_LOAD, ENGINE_BASE_LOAD, ENGINE_OFFSET_LOAD};
+  assign row_load = engine == ENGINE_TOTAL_LOAD || engine == ENGINE_BASE_LOAD || engine == ENGINE_OFFSET_LOAD;
 
   gated_register #(.WIDTH(EXPERTS * COUNT_BITS)) u_row (
     .clk(clk),
@@ -370,11 +369,11 @@ module offset_controller
 
   // the responder waits for its own list, every peer's counts and empty landing buffers
   assign respond_ready = !responded && !batch_error && !batch_end && stores_current &&
-                         phase inside {PHASE_DRAIN, PHASE_EXCHANGE, PHASE_ROWS, PHASE_END} &&
+                         phase >= PHASE_DRAIN && phase <= PHASE_END &&
                          landing_empty == '1 && recv_empty == '1 && counts_offered == '0;
   assign respond_start = engine == ENGINE_IDLE && !(phase == PHASE_EXCHANGE && !counts_sent) && respond_ready;
 
-  // control engine: counts out, then the responder, or aborts after an error
+  // control engine, sending counts, then responding, or sending aborts after an error
   always_ff @(posedge clk) begin
     if (!rst_n || batch_end) begin
       engine <= ENGINE_IDLE;
@@ -435,7 +434,11 @@ module offset_controller
           engine <= ENGINE_BASE_ADD;
         end
         ENGINE_BASE_ADD: begin
-          engine <= expert == 4'(EXPERTS - 1) ? ENGINE_EXPECT : ENGINE_BASE_PICK;
+          if (expert == 4'(EXPERTS - 1)) begin
+            engine <= ENGINE_EXPECT;
+          end else begin
+            engine <= ENGINE_BASE_PICK;
+          end
         end
         ENGINE_EXPECT: begin
           engine <= ENGINE_OFFSET_LOAD;
@@ -470,12 +473,11 @@ module offset_controller
     end
   end
 
-  // responder arithmetic: totals, then the running base and remote rows per expert,
-  // then the offsets in source order
+  // responder arithmetic
   always_ff @(posedge clk) begin
     if (engine == ENGINE_IDLE) begin
       sum <= '0;
-    end else if (engine inside {ENGINE_TOTAL_ADD, ENGINE_OFFSET_ADD}) begin
+    end else if (engine == ENGINE_TOTAL_ADD || engine == ENGINE_OFFSET_ADD) begin
       for (int e = 0; e < EXPERTS; e++) begin
         sum[e] <= sum[e] + 21'(row[e]);
       end
@@ -592,7 +594,7 @@ module offset_controller
     end
   end
 
-  // status bits 9 to 14 clear when the next list starts; an event in that cycle wins
+  // status bits 9 to 14 clear when the next list starts, and an event in that cycle wins
   logic flag_done;
   logic flag_error;
   logic flag_recv;

@@ -81,8 +81,8 @@ module packer
   logic header_go;
   logic [15:0] header_user;
 
-  // headers alternate between lanes in token order; each takes two cycles on the
-  // one slot port, and the next waits until both copies are written back
+  // headers alternate between lanes in token order, and each takes two cycles on
+  // the one slot port, so the next waits until both copies are written back
   assign header_go = raw_valid[header_turn] && header_wait == 2'd0;
   assign header_user = raw_user[header_turn];
 
@@ -165,7 +165,7 @@ module packer
   assign remote_a = |port_a;
   assign remote_b = |port_b;
 
-  // decode register, then copy A reads the slot table and copy B in the next cycle
+  // decode register, then copy A reads the slot table and copy B a cycle later
   logic read_first;
   logic read_second;
   logic read_lane;
@@ -207,7 +207,7 @@ module packer
     end
   end
 
-  // one bit of select per (chiplet, expert); a slot not written in this batch reads 0
+  // one bit of select per (chiplet, expert)
   function automatic logic [COUNT_BITS-1:0] pick(
     input logic [COUNTERS-1:0] select,
     input logic [COUNTERS-1:0][COUNT_BITS-1:0] values
@@ -234,11 +234,11 @@ module packer
     end
   end
 
+  // a slot not written in this batch reads 0
   assign slot_read = pick(read_select & written, slot);
   assign count_read = pick(read_select, counts);
 
-  // header results, one per lane, held until the row starts; a copy whose slot
-  // reaches the count that was sent is marked over
+  // header results, one per lane, held until the row starts
   logic [LANES-1:0] result_valid;
   logic [LANES-1:0][COUNT_BITS-1:0] result_slot_a;
   logic [LANES-1:0][COUNT_BITS-1:0] result_slot_b;
@@ -284,8 +284,8 @@ module packer
     end
   end
 
-  // slot write, a cycle after each read; a batch holds at most 65,535 tokens, so
-  // no slot wraps
+  // slot write, a cycle after each read, and no wrap since a batch holds at most
+  // 65,535 tokens
   logic write_valid;
   logic [COUNTERS-1:0] write_select;
   logic [COUNT_BITS-1:0] write_base;
@@ -375,9 +375,12 @@ module packer
   end
 
   // two hold stages cover the header decode and its two slot cycles
-  logic [LANES-1:0][1:0] hold_valid;
-  logic [LANES-1:0][1:0][FLIT_BITS+1:0] hold_beat;
-  logic [LANES-1:0][1:0] hold_load;
+  logic [LANES-1:0] hold0_valid;
+  logic [LANES-1:0] hold1_valid;
+  logic [LANES-1:0][FLIT_BITS+1:0] hold0_beat;
+  logic [LANES-1:0][FLIT_BITS+1:0] hold1_beat;
+  logic [LANES-1:0] hold0_load;
+  logic [LANES-1:0] hold1_load;
   logic [LANES-1:0] start_valid;
   logic [LANES-1:0][FLIT_BITS-1:0] start_data;
   logic [LANES-1:0] start_first;
@@ -411,11 +414,11 @@ module packer
       stream[lane] = start_valid[lane] && !start_first[lane] && (row_mask[lane] & ~ready_view) == '0;
       advance[lane] = commit[lane] || stream[lane];
       start_load[lane] = !start_valid[lane] || advance[lane];
-      hold_load[lane][1] = !hold_valid[lane][1] || start_load[lane];
-      hold_load[lane][0] = !hold_valid[lane][0] || hold_load[lane][1];
-      in_pop[lane] = in_valid[lane] && hold_load[lane][0];
+      hold1_load[lane] = !hold1_valid[lane] || start_load[lane];
+      hold0_load[lane] = !hold0_valid[lane] || hold1_load[lane];
+      in_pop[lane] = in_valid[lane] && hold0_load[lane];
 
-      // a copy past the count that was sent is dropped; after an error none is opened
+      // a copy past the count that was sent is dropped, and after an error none is opened
       over_a[lane] = result_over_a[lane];
       over_b[lane] = result_over_b[lane];
       keep_a[lane] = |result_port_a[lane] && !over_a[lane] && !batch_error;
@@ -430,17 +433,18 @@ module packer
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n) begin
-        hold_valid[lane] <= '0;
+        hold0_valid[lane] <= 1'b0;
+        hold1_valid[lane] <= 1'b0;
         start_valid[lane] <= 1'b0;
       end else begin
-        if (hold_load[lane][0]) begin
-          hold_valid[lane][0] <= in_valid[lane];
+        if (hold0_load[lane]) begin
+          hold0_valid[lane] <= in_valid[lane];
         end
-        if (hold_load[lane][1]) begin
-          hold_valid[lane][1] <= hold_valid[lane][0];
+        if (hold1_load[lane]) begin
+          hold1_valid[lane] <= hold0_valid[lane];
         end
         if (start_load[lane]) begin
-          start_valid[lane] <= hold_valid[lane][1];
+          start_valid[lane] <= hold1_valid[lane];
         end
       end
     end
@@ -450,27 +454,27 @@ module packer
     gated_register #(.WIDTH(FLIT_BITS + 2)) u_hold0 (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(hold_load[lane][0] && in_valid[lane]),
+      .enable(hold0_load[lane] && in_valid[lane]),
       .test_enable(test_enable),
       .d({in_first[lane], in_last[lane], in_data[lane]}),
-      .q(hold_beat[lane][0])
+      .q(hold0_beat[lane])
     );
 
     gated_register #(.WIDTH(FLIT_BITS + 2)) u_hold1 (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(hold_load[lane][1] && hold_valid[lane][0]),
+      .enable(hold1_load[lane] && hold0_valid[lane]),
       .test_enable(test_enable),
-      .d(hold_beat[lane][0]),
-      .q(hold_beat[lane][1])
+      .d(hold0_beat[lane]),
+      .q(hold1_beat[lane])
     );
 
     gated_register #(.WIDTH(FLIT_BITS + 2)) u_start (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(start_load[lane] && hold_valid[lane][1]),
+      .enable(start_load[lane] && hold1_valid[lane]),
       .test_enable(test_enable),
-      .d(hold_beat[lane][1]),
+      .d(hold1_beat[lane]),
       .q({start_first[lane], start_last[lane], start_data[lane]})
     );
   end
@@ -483,7 +487,7 @@ module packer
     end
   end
 
-  // port ownership, one row at a time; a link reset drops the rest of the copy
+  // port ownership, one row at a time, and a link reset drops the rest of the copy
   logic [PORTS-1:0] claim;
   logic [PORTS-1:0] free;
 
@@ -506,16 +510,15 @@ module packer
     end
   end
 
+  // each port's bits reset with its link
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (!port_rst_n[p]) begin
-          row_mask[lane][p] <= 1'b0;
-        end else if (commit[lane]) begin
-          row_mask[lane][p] <= new_mask[lane][p];
-        end else if (stream[lane] && start_last[lane]) begin
-          row_mask[lane][p] <= 1'b0;
-        end
+      if (commit[lane]) begin
+        row_mask[lane] <= new_mask[lane] & port_rst_n;
+      end else if (stream[lane] && start_last[lane]) begin
+        row_mask[lane] <= '0;
+      end else begin
+        row_mask[lane] <= row_mask[lane] & port_rst_n;
       end
     end
   end
@@ -570,14 +573,10 @@ module packer
         out_valid[lane] <= advance[lane];
         out_start[lane] <= commit[lane];
       end
-      for (int p = 0; p < PORTS; p++) begin
-        if (!port_rst_n[p]) begin
-          out_mask[lane][p] <= 1'b0;
-        end else if (commit[lane]) begin
-          out_mask[lane][p] <= new_mask[lane][p];
-        end else begin
-          out_mask[lane][p] <= stream[lane] && row_mask[lane][p];
-        end
+      if (commit[lane]) begin
+        out_mask[lane] <= new_mask[lane] & port_rst_n;
+      end else begin
+        out_mask[lane] <= (stream[lane] ? row_mask[lane] : '0) & port_rst_n;
       end
     end
   end
@@ -596,7 +595,7 @@ module packer
     end
   end
 
-  // port group stage, then into the partitions; data and descriptor are qualified by their valids
+  // port group stage, whose data and descriptor count only with their valids
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!port_rst_n[p]) begin
@@ -611,15 +610,25 @@ module packer
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      logic lane;
-      lane = out_mask[1][p];
-      send_data[p] <= out_data[lane];
+      logic from_one;
+      logic first_a;
+      from_one = out_mask[1][p];
+      first_a = from_one ? out_mask_a[1][p] : out_mask_a[0][p];
+      send_data[p] <= from_one ? out_data[1] : out_data[0];
       send_row_tag[p] <= tag;
-      send_row_expert0[p] <= out_mask_a[lane][p] ? out_expert_a[lane] : out_expert_b[lane];
-      send_row_slot0[p] <= out_mask_a[lane][p] ? out_slot_a[lane] : out_slot_b[lane];
-      send_row_dual[p] <= out_dual[lane];
-      send_row_expert1[p] <= out_expert_b[lane];
-      send_row_slot1[p] <= out_slot_b[lane];
+      if (from_one) begin
+        send_row_expert0[p] <= first_a ? out_expert_a[1] : out_expert_b[1];
+        send_row_slot0[p] <= first_a ? out_slot_a[1] : out_slot_b[1];
+        send_row_dual[p] <= out_dual[1];
+        send_row_expert1[p] <= out_expert_b[1];
+        send_row_slot1[p] <= out_slot_b[1];
+      end else begin
+        send_row_expert0[p] <= first_a ? out_expert_a[0] : out_expert_b[0];
+        send_row_slot0[p] <= first_a ? out_slot_a[0] : out_slot_b[0];
+        send_row_dual[p] <= out_dual[0];
+        send_row_expert1[p] <= out_expert_b[0];
+        send_row_slot1[p] <= out_slot_b[0];
+      end
     end
   end
 
@@ -635,7 +644,7 @@ module packer
     end
   end
 
-  assign idle = in_valid == '0 && hold_valid == '0 && start_valid == '0 && out_valid == '0 &&
+  assign idle = in_valid == '0 && hold0_valid == '0 && hold1_valid == '0 && start_valid == '0 && out_valid == '0 &&
                 send_valid == '0 && raw_valid == '0 && !read_first && !read_second && result_valid == '0;
 
 endmodule

@@ -62,7 +62,7 @@ module route_counter
     beat <= route_tdata;
   end
 
-  // decode: two tokens, two IDs each
+  // decode of two tokens with two IDs each
   logic [1:0] present;
   logic [1:0] bad;
   logic [1:0][COUNTERS-1:0] token_select;

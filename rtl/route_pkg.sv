@@ -4,7 +4,7 @@ package route_pkg;
 
   localparam int COUNTERS = CHIPLETS * EXPERTS;
 
-  // chiplet in bits 7:4, expert in bits 3:0
+  // chiplet in bits 7:4 and expert in bits 3:0
   function automatic logic id_valid(input logic [7:0] id);
     return id[7:4] < 4'(CHIPLETS) && {1'b0, id[3:0]} < 5'(EXPERTS);
   endfunction

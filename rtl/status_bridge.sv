@@ -69,7 +69,7 @@ module status_bridge
     .q(ack_sync)
   );
 
-  // register read: the word is held in hclk before the request toggles
+  // register read, with the word held in hclk before the request toggles
   logic [31:0] value;
 
   // the cases never overlap, so an AND-OR keeps the read one mux deep
@@ -113,7 +113,7 @@ module status_bridge
     end
   end
 
-  // apply: four-phase request, held here until the batch boundary takes it
+  // apply, a four-phase request held here until the batch boundary takes it
   logic apply_fetch;
 
   always_ff @(posedge clk) begin
@@ -139,7 +139,7 @@ module status_bridge
     end
   end
 
-  // events: a toggle each, the next one waits for the hclk side to return it
+  // events, a toggle each, where the next waits until the hclk side returns it
   logic [4:0] event_pending;
 
   always_ff @(posedge clk) begin
