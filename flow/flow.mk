@@ -87,9 +87,13 @@ permuter_env := FLOW_SDC=$(PERMUTER_SDC) \
   FLOW_BLOCK_LIBS_SLOW=$(link_port_build)/link_port_slow.lib \
   FLOW_BLOCK_LIBS_FAST=$(link_port_build)/link_port_fast.lib
 
-$(permuter_block_views) &: $(link_port_build)/place.odb $(link_port_build)/abstract.inputs
-	$(link_port_env) FLOW_CORNERS=slow flow/stage.sh link_port abstract_slow flow/scripts/abstract.tcl $<
-	$(link_port_env) FLOW_CORNERS=fast flow/stage.sh link_port abstract_fast flow/scripts/abstract.tcl $<
+# the views take the partition's own constraints without drivers or derates, and a
+# session a corner, since with several loaded the fast view got the slow clock-to-output
+link_port_views_sdc := constraints/link_port.views.sdc
+$(permuter_block_views) $(link_port_build)/link_port_typ.lib &: $(link_port_build)/place.odb $(link_port_build)/abstract.inputs
+	$(link_port_env) FLOW_SDC=$(link_port_views_sdc) FLOW_CORNERS=slow flow/stage.sh link_port abstract_slow flow/scripts/abstract.tcl $<
+	$(link_port_env) FLOW_SDC=$(link_port_views_sdc) FLOW_CORNERS=fast flow/stage.sh link_port abstract_fast flow/scripts/abstract.tcl $<
+	$(link_port_env) FLOW_SDC=$(link_port_views_sdc) FLOW_CORNERS=typ flow/stage.sh link_port abstract_typ flow/scripts/abstract.tcl $<
 
 $(permuter_build)/synth.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ --design $(PERMUTER_DESIGN) $(PERMUTER_SDC) flow/files.py \
@@ -116,6 +120,9 @@ $(permuter_build)/place.odb: $(permuter_build)/global_place.odb $(permuter_build
 
 $(permuter_build)/place.png: $(permuter_build)/place.odb
 	$(permuter_env) QT_QPA_PLATFORM=offscreen flow/stage.sh permuter image flow/scripts/image.tcl $<
+
+.PHONY: views-link_port
+views-link_port: $(permuter_block_views) $(link_port_build)/link_port_typ.lib
 
 .PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
 synth-permuter: $(permuter_build)/synth.v

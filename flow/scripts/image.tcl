@@ -6,5 +6,5 @@ foreach layer {M5 M6 M7 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 set die [$block getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 1500.0 / [$block getDbUnitsPerMicron]}]
+set resolution [expr {max([$die dx], [$die dy]) / 1200.0 / [$block getDbUnitsPerMicron]}]
 save_image -resolution $resolution {*}$hidden [file rootname $::env(FLOW_INPUT)].png

@@ -11,12 +11,12 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
   read_lef $lef
 }
 
-# slow corner for setup, fast for hold
+# slow corner for setup, fast for hold; the typical one only for the partition's views
 source $platform/liberty_suppressions.tcl
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS fast FF typ TT} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
@@ -43,6 +43,9 @@ foreach lib $::env(FLOW_MACRO_LIBS) {
 }
 foreach corner $corners {
   set variable FLOW_BLOCK_LIBS_[string toupper $corner]
+  if {![info exists ::env($variable)]} {
+    continue
+  }
   foreach lib $::env($variable) {
     read_liberty -corner $corner $lib
   }

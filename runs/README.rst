@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff``. Setup figures are at the
+slow corner (SS, 5% derate, 10% on the typical-only SRAM views) and hold at
+the fast one, with ideal clocks before the clock tree. Overflow is global
+placement's share of overflowed tiles. Areas are standard-cell area without
+macros. Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - first placement
+     - before 9d7c5b1
+     - link_port
+     - placement
+     - core -287 / -16,867, tx -726, rx -700
+     - core +4.8
+     - not read
+     - not run
+     - 18,756, 2,807 um2
+   * - setup repair before the tree
+     - before 9d7c5b1
+     - link_port
+     - placement
+     - core -1,755
+     - not read
+     - not read
+     - not run
+     - not read
+   * - first top synthesis
+     - before 93c0b4d
+     - permuter
+     - synthesis
+     -
+     -
+     -
+     -
+     - 68,849 cells (over the 54,000 ceiling)
+   * - first top placement
+     - before 93c0b4d
+     - permuter
+     - placement
+     - core -1,748 (through partition views), top's own core -701
+     - core -1,734
+     - 20 to 28%
+     - not run
+     - 71,439, 10,201 um2
+   * - CI flow
+     - 4d2db8c
+     - link_port
+     - global placement and checks
+     - not timed
+     -
+     - 0.78% (151 tiles)
+     - not run
+     - 61.1% utilization, 1304 floorplan checks, 0 misses
+   * - reduced top synthesis
+     - 93c0b4d
+     - permuter
+     - synthesis
+     -
+     -
+     -
+     -
+     - 44,231 cells, 10,114 um2 with macros
+   * - partition placement
+     - 93c0b4d
+     - link_port
+     - placement
+     - core +169, tx +272, rx +299, tx_fclk -101 / -12,810
+     - core -13.2 (28 endpoints)
+     - 0.78%
+     - not run
+     - 18,878, 3,151 um2
+   * - top placement on the reduced RTL
+     - 93c0b4d
+     - permuter
+     - placement
+     - core -2,208 (through partition views)
+     - core -1,742
+     - 31.2% (67,452 tiles)
+     - not run
+     - 47,506, 8,120 um2
+   * - bench and design
+     - 6433c10
+     - permuter
+     - RTL
+     - bench 30 of 30 items, row_pair_cycles 256, link_bits_per_cycle 128,
+       release_to_credit 4.3
+     -
+     -
+     -
+     -
+
+Records of the runs that decided something are in this folder.
