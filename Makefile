@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test model-test cases-check bench rx-latency early-link_port early-permuter signoff model
+.PHONY: all test model-test cases-check bench rx-latency early-link_port early-permuter model
 
 all: place-link_port place-permuter
 
@@ -29,3 +29,16 @@ early-permuter: $(FLOW_BUILD)/permuter/synth.v
 # protocol models, outside CI (rumur from Debian's packages)
 model:
 	model/murphi/run_models.sh build/model
+
+# RX pins to landing-buffer write, with internal probes
+rx_latency_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  tests/kit_cells.v tb/tb_pkg.sv tb/link_peer.sv tests/rx_latency_tb.sv
+
+rx-latency:
+	rm -rf build/rx_latency
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-ZERODLY --top-module rx_latency_tb -j 4 --Mdir build/rx_latency -o rx_latency $(rx_latency_files) \
+	  > build/rx_latency.log 2>&1 || { tail -20 build/rx_latency.log; exit 1; }
+	build/rx_latency/rx_latency +period_ns=0.909 | tee build/rx_latency.out
+	grep -qx "BENCH PASS" build/rx_latency.out
+	! grep -q "BENCH FAIL\|%Error\|Assertion failed" build/rx_latency.out

@@ -342,14 +342,20 @@ module offset_controller
   assign source_row = source_own ? route_row : store[source_port];
   assign tx_take = ctrl_tx_valid & ctrl_tx_ready;
 
-  // the frame is taken from registers that hold still while it is offered
-  always_comb begin
-    for (int e = 0; e < EXPERTS; e++) begin
-      case (ctrl_tx_kind)
-        CTRL_COUNTS: ctrl_tx_data[e] = ADDR_BITS'(route_row[e]);
-        CTRL_OFFSETS: ctrl_tx_data[e] = {sum[e], 5'd0};
-        default: ctrl_tx_data[e] = '0;
-      endcase
+  // the frame is loaded into a register with its valid, since the bus runs to all eight partitions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_tx_data <= '0;
+    end else if (batch_error && engine != ENGINE_ABORT) begin
+      ctrl_tx_data <= '0;
+    end else if (engine == ENGINE_COUNTS_LOAD) begin
+      for (int e = 0; e < EXPERTS; e++) begin
+        ctrl_tx_data[e] <= ADDR_BITS'(route_row[e]);
+      end
+    end else if (engine == ENGINE_OFFSET_LOAD) begin
+      for (int e = 0; e < EXPERTS; e++) begin
+        ctrl_tx_data[e] <= {sum[e], 5'd0};
+      end
     end
   end
 
