@@ -18,13 +18,14 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --check
 
 bench:
-	signoff run signoff/permuter.toml --only lock,design,bench
+	signoff run signoff/permuter.toml --only lock,design,bench,mutants --out build/signoff/permuter.bench
 
+# constraints and taps of each level on its placed database, scan stitched
 early-link_port: $(FLOW_BUILD)/link_port/global_place.odb
-	signoff run signoff/link_port.toml --early $<
+	signoff run signoff/link_port.toml --early $< --out build/signoff/link_port.early
 
-early-permuter: $(FLOW_BUILD)/permuter/synth.v
-	signoff run signoff/permuter.toml --early $<
+early-permuter: $(FLOW_BUILD)/permuter/global_place.odb
+	signoff run signoff/permuter.toml --early $< --out build/signoff/permuter.early
 
 # protocol models, outside CI (rumur from Debian's packages)
 model:

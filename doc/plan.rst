@@ -482,3 +482,84 @@ sets of four remote chiplets, which offers each link 0.55 flit per link cycle.
 The credit loop holds 64 flits, 64 ns at line rate. At the 12-cycle limits the
 two blocks take about 50 ns of it, so line rate holds while the PHY and
 channel take at most 7 ns each way.
+
+Floorplan
+---------
+
+The outline follows from the areas of the first synthesis, the utilization
+targets (62% in the partition, 56% in the top's own area), an outline of
+about 2:1 and partitions that abut in a row along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Partition
+     - Top
+   * - cells after the scan swap
+     - 3,238 um2
+     - 9,559 um2 (first synthesis)
+   * - macros
+     - 562 um2 (2 x 8.36 x 33.6 um)
+     - 3,745 um2 (16 x 8.36 x 28.0 um)
+   * - area needed at the target utilization
+     - 6,130 um2 at 62%
+     - 23,757 um2 at 56%
+
+The total of about 74,900 um2 at 2:1 gives a width of 387 um, so each
+partition is one eighth of it, 112 x 0.432 = 48.384 um wide. The pitch of
+0.432 um is a multiple of both the placement site (0.054 um) and the M5 track
+pitch (0.048 um), so every copy lands on the same tracks. The partition's
+height follows from its area at 62%: its core is 47.304 x 129.60 um and its
+die 48.384 x 130.68 um. The top's strip above the partitions takes the rest
+of the top's area. The flow recomputes the strip from the current synthesis
+(``flow/outline.tcl``), and it is never lower than 31.32 um, which holds the
+28 um landing macros with their halo.
+
+The partition carries its 293 link pins on M5 along its south edge in lane
+order, TX lanes 0 to 7 on the west half with tx_clk and tx_fclk between lanes
+3 and 4, RX lanes 0 to 7 on the east half with rx_fclk at their centre, and
+the two link resets between the groups. Its core-side buses leave on the
+north edge in data-flow order. Both send-buffer macros sit on its west edge,
+mirrored so that their pins face east. The launch and capture flops of the
+link bits are placed by the flow in the 15 rows along the south edge, each
+under its own pin.
+
+The top places each port's landing-buffer pair in the strip above that
+port's RX half, with the port's write-port pins straight above on the north
+edge. The ingress pins and core_clk are at the centre of the north edge, and
+the AHB-Lite, interrupt and test pins at its west end. Each link pin of the
+top lies directly under the partition pin that it feeds.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The link pins of a partition abut the top's south pins, so they keep the
+top's budgets: RX data 350 to 500 ps after rx_fclk at the pin, and TX data
+within ±30 ps of tx_fclk. The top keeps 40% of the core period (364 ps) for
+its side of every core-side bus of the partition, in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at the slow corner
+     - Into the partition
+     - Out of it
+   * - skew between the levels
+     - 100 ps
+     - 100 ps
+   * - top flip-flop clock to output
+     - 96 ps
+     -
+   * - wire and two buffers over at most 100 um
+     - 110 ps
+     - 110 ps
+   * - setup of the top's flip-flop or landing SRAM
+     -
+     - 23 to 45 ps
+   * - total
+     - 306 ps
+     - 233 to 255 ps
+
+The partition keeps the remaining 545 ps less the setup uncertainty. Hold at
+the boundary is repaired at the top against the partition's views.
