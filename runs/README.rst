@@ -102,4 +102,43 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
 
+   * - mutants
+     - 6433c10 and d2cd7ce
+     - permuter
+     - RTL
+     - 25 of 30 caught (83.3%), control 16 of 20, 12 to 13 minutes at 6 to 8
+       threads
+     -
+     -
+     -
+     -
+   * - top placement with ideal partition views
+     - e49c583 (flow), RTL of 6433c10
+     - permuter
+     - placement
+     - core -442 / -249,990 (1,517), rx_fclk +414, hclk +639, tx_fclk -101
+     - core -13.7 (59 endpoints)
+     - 24.9% (53,770 tiles)
+     - not run
+     - 46,906, 8,014 um2, die 387.07 x 181.71 um, 55.9%
+   * - partition placement
+     - e49c583
+     - link_port
+     - placement
+     - core +169, tx +272, rx +299, tx_fclk -101 / -12,810
+     - core -13.2 (28 endpoints)
+     - 0.58% (112 tiles)
+     - not run
+     - 18,878, 3,151 um2, SLVT 7.6%
+   * - early sign-off
+     - a43fc32
+     - both
+     - global placement
+     - PARTIAL: lock, placement (taps), exceptions, sdc, constrained pass at
+       both levels
+     -
+     -
+     -
+     -
+
 Records of the runs that decided something are in this folder.

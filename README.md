@@ -21,30 +21,35 @@ size. Clock trees, routing, GDS and the full sign-off run are not built yet.
 
 ## Targets and results
 
-Figures come from commit `6433c10` unless a row says otherwise; runs are
-recorded in [runs/](runs/README.rst).
+Figures come from commit `a43fc32` unless a row says otherwise; runs are
+recorded in [runs/](runs/README.rst). Placement figures are with ideal
+clocks, SS for setup and FF for hold, and rest on the typical-only SRAM
+views, so they are estimates.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Ingress, core cycles per row pair | at most 256 | 256 | bench `test=workload` | met on RTL |
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
-| RX pins to landing-buffer write | at most 12 core cycles | 7.27 | `tests/rx_latency_tb.sv` | met on RTL |
+| RX pins to landing-buffer write | at most 12 core cycles | 7.27 | `make rx-latency` | met on RTL |
 | Back-to-back rows to one port | 281.6 core cycles per row | 281.3 | bench `test=stress` | met on RTL |
-| Partition size | about 23,000 cells | 20,394 synthesized, 18,878 placed | flow synthesis and placement | estimate |
-| Top size (own logic) | about 18,000 cells, at most 54,000 | 44,231 synthesized | flow synthesis | over the estimate |
-| Whole design | about 202,000 placed cells | about 195,600 (8 x 18,878 + 44,544) | placement of both levels | see below |
-| Partition utilization at the start | 62% | 62.0% set, 61.1% after global placement | `make ci-flow` | met |
-| Top utilization at the start | 56% | 56.1% | `make place-permuter` | met |
-| Outline | about 2:1 | 387.07 x 193.05 um, 2.00:1 | floorplan | met |
+| Mutants caught, all / control | 85% / 70% | 83.3% / 80% | `signoff --only mutants` | open (pending) |
+| Partition size | about 23,000 cells | 20,394 synthesized, 18,878 placed | flow | estimate |
+| Top size (own logic) | about 18,000, at most 54,000 logic cells | 44,000 synthesized, 46,906 placed | flow | over the estimate |
+| Whole design | about 202,000 placed cells | 197,930 (8 x 18,878 + 46,906) | flow | met |
+| Partition utilization at the start | 62% | 62.0%, 61.1% after global placement | `make ci-flow` | met |
+| Top utilization at the start | 56% | 55.9% | `make place-permuter` | met |
+| Outline | about 2:1 | 387.07 x 181.71 um, 2.13:1 | floorplan | met |
 | Channels | at most 10 um | 0 um (partitions abut) | floorplan | met |
-| SLVT share | at most 32% of cells | 7.6% partition, 10.7% top | placement | met |
-| Partition placed setup, core_clk | within about 5% | +169 ps | `make place-link_port`, ideal clocks | met |
-| Partition placed setup, tx_clk and rx_fclk | within about 5% | +272 ps, +299 ps | same | met |
-| TX window against tx_fclk | ±30 ps | -101 ps before the tree | same | open: needs the clock tree |
-| Top placed setup, core_clk | within about 5% | see [runs](runs/README.rst) | `make place-permuter` | open |
-| Clock insertion, skew, hold, IR drop, DRC, LVS | as the specification | not built | | open |
-| Sign-off at both levels | SIGNOFF PASS | not run past bench and early | | open |
+| SLVT share | at most 32% of cells | 7.6% partition, 9.0% top | placement | met |
+| Partition placed setup | within about 5% of each period | core_clk +169 ps, tx_clk +272 ps, rx_fclk +299 ps | `make place-link_port` | met |
+| Partition placed hold | | core_clk -13 ps (28 endpoints, before the tree) | same | open |
+| TX window against tx_fclk | ±30 ps | -101 ps with ideal clocks | same | open: needs the clock tree |
+| Top placed setup, core_clk | within about 5% | -442 ps (1,517 endpoints), RTL of `6433c10` | `make place-permuter` | open |
+| Top placed setup, rx_fclk and hclk | within about 5% | +414 ps, +639 ps | same | met |
+| Top routability | no overflow | 24.9% of tiles overflowed at global placement | same | open |
+| Clock insertion, skew, IR drop, DRC, LVS, lane tables | as the specification | not built | | open |
+| Sign-off at both levels | SIGNOFF PASS | early runs only: PARTIAL with lock, sdc, constrained, exceptions and taps passing at both levels | `make test` | open |
 
 The plan's top estimate of 18,000 cells was low: its routing counts, offset
 sums, landing frame tables and write-port registers alone hold about 8,000
@@ -72,8 +77,19 @@ Open:
   are specified and model-checked but not yet in the RTL or the bench.
 - The forwarded-clock window, the clock trees, routing, GDS, views, IR drop
   and the full `signoff run` at both levels.
-- Coverage is not yet in CI; mutants are (see below).
-- The top's placed timing and routability (runs/ has the figures).
+- Coverage is not yet in CI. Mutants run in CI and miss their bar by one
+  mutant; the survivors are listed in `signoff/pending` and need better tests.
+- The top's placed timing and routability. The worst core_clk path, the
+  unregistered control-frame payload broadcast to all eight partitions, is
+  registered at `d2cd7ce`, after the placement of the table; the top has not
+  been placed again since. Global routing of the top overflows on its
+  horizontal layers (runs/ has the figures and the cause).
+- The flow's combined SDC still stacks the tester's output delay on the bound
+  of ``link_rst_req`` and of the reset synchronizers' test bypass, which shows
+  only in the flow's "path delay" group.
+- The TX multicycle (0 for setup, -1 for hold, from tx_clk to the forwarded
+  tx_fclk) compares the data with the clock launched on the same edge, as the
+  specification's ±30 ps window asks; it has no bench assertion or proof yet.
 
 ## Use
 
