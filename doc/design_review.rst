@@ -65,16 +65,16 @@ it. Bench runs are named by their plusargs.
      - link rate
      - Such a row is stored once and each frame is sent twice, one address
        each, so every link flit is one write.
-     - ``test=same_chiplet``
+     - ``test=mix``
    * - The offsets of this chiplet's own rows were kept nowhere the host could
        read.
      - function
      - LOCAL_OFFSET, EXPERT_BASE and EXPERT_TOTAL registers.
-     - ``test=same_chiplet`` reads them back
+     - ``test=mix`` reads them back
    * - 22-bit frame addresses wrapped at the largest counts.
      - function
      - 26-bit frame addresses and 29-bit write addresses.
-     - largest counts in ``test=stress``
+     - largest counts in ``test=mix``
    * - The locked cell counts are twice the estimates.
      - margin
      - No change. The limit is a ceiling; the planned size is held by
