@@ -8,8 +8,18 @@ all: place-link_port place-permuter
 
 include flow/flow.mk
 
-# what CI runs on every landing
-test: model-test cases-check bench rx-latency ci-flow early-link_port early-permuter
+# what CI runs on every landing; every step runs, and the last line counts them
+test_steps := model-test cases-check bench rx-latency ci-flow early-link_port early-permuter
+
+test:
+	@passed=0; failed=0; \
+	for step in $(test_steps); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 model-test:
 	$(PYTHON) -m pytest -q model
