@@ -141,4 +141,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
 
+   * - CI dry run and top placement after the payload register
+     - a43fc32
+     - both
+     - placement
+     - top core -221 / -38,866 (513), hclk +612, rx_fclk +414; make test
+       passed in 40 minutes on a loaded machine
+     - core -13.9 (93 endpoints)
+     - 27.4% (59,417 tiles)
+     - not run
+     - 47,216, 7,997 um2
+
 Records of the runs that decided something are in this folder.

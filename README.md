@@ -35,19 +35,19 @@ views, so they are estimates.
 | Back-to-back rows to one port | 281.6 core cycles per row | 281.3 | bench `test=stress` | met on RTL |
 | Mutants caught, all / control | 85% / 70% | 83.3% / 80% | `signoff --only mutants` | open (pending) |
 | Partition size | about 23,000 cells | 20,394 synthesized, 18,878 placed | flow | estimate |
-| Top size (own logic) | about 18,000, at most 54,000 logic cells | 44,000 synthesized, 46,906 placed | flow | over the estimate |
-| Whole design | about 202,000 placed cells | 197,930 (8 x 18,878 + 46,906) | flow | met |
+| Top size (own logic) | about 18,000, at most 54,000 logic cells | 44,000 synthesized, 47,216 placed | flow | over the estimate |
+| Whole design | about 202,000 placed cells | 198,240 (8 x 18,878 + 47,216) | flow | met |
 | Partition utilization at the start | 62% | 62.0%, 61.1% after global placement | `make ci-flow` | met |
 | Top utilization at the start | 56% | 55.9% | `make place-permuter` | met |
 | Outline | about 2:1 | 387.07 x 181.71 um, 2.13:1 | floorplan | met |
 | Channels | at most 10 um | 0 um (partitions abut) | floorplan | met |
-| SLVT share | at most 32% of cells | 7.6% partition, 9.0% top | placement | met |
+| SLVT share | at most 32% of cells | 7.6% partition, 8.8% top | placement | met |
 | Partition placed setup | within about 5% of each period | core_clk +169 ps, tx_clk +272 ps, rx_fclk +299 ps | `make place-link_port` | met |
 | Partition placed hold | | core_clk -13 ps (28 endpoints, before the tree) | same | open |
 | TX window against tx_fclk | ±30 ps | -101 ps with ideal clocks | same | open: needs the clock tree |
-| Top placed setup, core_clk | within about 5% | -442 ps (1,517 endpoints), RTL of `6433c10` | `make place-permuter` | open |
-| Top placed setup, rx_fclk and hclk | within about 5% | +414 ps, +639 ps | same | met |
-| Top routability | no overflow | 24.9% of tiles overflowed at global placement | same | open |
+| Top placed setup, core_clk | within about 5% | -221 ps (513 endpoints) | `make place-permuter` | open |
+| Top placed setup, rx_fclk and hclk | within about 5% | +414 ps, +612 ps | same | met |
+| Top routability | no overflow | 27.4% of tiles overflowed at global placement | same | open |
 | Clock insertion, skew, IR drop, DRC, LVS, lane tables | as the specification | not built | | open |
 | Sign-off at both levels | SIGNOFF PASS | early runs only: PARTIAL with lock, sdc, constrained, exceptions and taps passing at both levels | `make test` | open |
 
@@ -79,11 +79,12 @@ Open:
   and the full `signoff run` at both levels.
 - Coverage is not yet in CI. Mutants run in CI and miss their bar by one
   mutant; the survivors are listed in `signoff/pending` and need better tests.
-- The top's placed timing and routability. The worst core_clk path, the
-  unregistered control-frame payload broadcast to all eight partitions, is
-  registered at `d2cd7ce`, after the placement of the table; the top has not
-  been placed again since. Global routing of the top overflows on its
-  horizontal layers (runs/ has the figures and the cause).
+- The top's placed timing and routability. Registering the control-frame
+  payload (`d2cd7ce`) took core_clk from -442 ps to -221 ps; the worst path
+  is now the responder's read of the stored COUNTS (an 8-to-1 selection of 128
+  bits into its row register), which needs a pipeline stage. Global routing
+  of the top overflows on its horizontal layers (runs/ has the figures and
+  the cause).
 - The flow's combined SDC still stacks the tester's output delay on the bound
   of ``link_rst_req`` and of the reset synchronizers' test bypass, which shows
   only in the flow's "path delay" group.
