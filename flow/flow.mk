@@ -10,7 +10,7 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts global_route route final abstract checks image
+flow_stages := cts hold global_route route final abstract checks image
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
@@ -78,7 +78,12 @@ $(link_port_build)/place.odb: $(link_port_build)/global_place.odb $(link_port_bu
 $(link_port_build)/cts.odb: $(link_port_build)/place.odb $(link_port_build)/cts.inputs
 	$(link_port_env) flow/stage.sh link_port cts flow/scripts/cts.tcl $<
 
-$(link_port_build)/global_route.odb: $(link_port_build)/cts.odb $(link_port_build)/global_route.inputs
+# removal and hold in shift mode alone, since the combined pass cuts hold from the resets
+LINK_PORT_HOLD_SDC ?= constraints/link_port.common.sdc constraints/link_port.shift.sdc
+$(link_port_build)/hold.odb: $(link_port_build)/cts.odb $(link_port_build)/hold.inputs
+	$(link_port_env) FLOW_SDC="$(LINK_PORT_HOLD_SDC)" flow/stage.sh link_port hold flow/scripts/hold.tcl $<
+
+$(link_port_build)/global_route.odb: $(link_port_build)/hold.odb $(link_port_build)/global_route.inputs
 	$(link_port_env) flow/stage.sh link_port global_route flow/scripts/global_route.tcl $<
 	$(call flow_overflow,link_port)
 
@@ -96,13 +101,14 @@ $(link_port_build)/%.png: $(link_port_build)/%.odb
 	$(link_port_env) QT_QPA_PLATFORM=offscreen flow/stage.sh link_port image flow/scripts/image.tcl $<
 
 .PHONY: synth-link_port floorplan-link_port pdn-link_port global_place-link_port place-link_port image-link_port
-.PHONY: cts-link_port global_route-link_port route-link_port final-link_port
+.PHONY: cts-link_port hold-link_port global_route-link_port route-link_port final-link_port
 synth-link_port: $(link_port_build)/synth.v
 floorplan-link_port: $(link_port_build)/floorplan.odb
 pdn-link_port: $(link_port_build)/pdn.odb
 global_place-link_port: $(link_port_build)/global_place.odb
 place-link_port: $(link_port_build)/place.odb
 cts-link_port: $(link_port_build)/cts.odb
+hold-link_port: $(link_port_build)/hold.odb
 global_route-link_port: $(link_port_build)/global_route.odb
 route-link_port: $(link_port_build)/route.odb
 final-link_port: $(link_port_final) $(link_port_build)/final.gds
@@ -151,19 +157,24 @@ $(permuter_build)/global_place.odb: $(permuter_build)/pdn.odb $(permuter_build)/
 $(permuter_build)/place.odb: $(permuter_build)/global_place.odb $(permuter_build)/place.inputs
 	$(permuter_env) flow/stage.sh permuter place flow/scripts/place.tcl $<
 
+# from the tree on, the top's stages read the functional constraints alone: with
+# scan_clk on the same tree the combined file stalled hold repair
+PERMUTER_TREE_SDC ?= constraints/permuter.common.sdc constraints/permuter.func.sdc
+permuter_tree_env := $(permuter_env) FLOW_SDC="$(PERMUTER_TREE_SDC)"
+
 $(permuter_build)/cts.odb: $(permuter_build)/place.odb $(permuter_build)/cts.inputs
-	$(permuter_env) flow/stage.sh permuter cts flow/scripts/cts.tcl $<
+	$(permuter_tree_env) flow/stage.sh permuter cts flow/scripts/cts.tcl $<
 
 $(permuter_build)/global_route.odb: $(permuter_build)/cts.odb $(permuter_build)/global_route.inputs
-	$(permuter_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
+	$(permuter_tree_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
 	$(call flow_overflow,permuter)
 
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
-	$(permuter_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
+	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
 
 permuter_final := $(addprefix $(permuter_build)/final.,odb def v spef)
 $(permuter_final) &: $(permuter_build)/route.odb $(permuter_build)/final.inputs
-	$(permuter_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
+	$(permuter_tree_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
 
 # the partitions' layout goes in whole
 $(permuter_build)/final.gds: $(permuter_build)/final.def $(link_port_build)/final.gds flow/stream.sh

@@ -21,7 +21,8 @@ set tree_macros fakeregfile_*
 set tree_clocks {core_clk tx_clk rx_fclk}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 12
-set leaf_buffer BUFx6f_ASAP7_75t_L
+# the transmit window pays the derate on every ps of leaf delay, so the leaves are SLVT
+set leaf_buffer BUFx6f_ASAP7_75t_SL
 set leaf_driver BUFx12f_ASAP7_75t_L
 set leaf_fanout 20
 set hold_margin 5

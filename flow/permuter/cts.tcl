@@ -29,6 +29,23 @@ proc partition_pins {} {
   return [lsort -dictionary $pins]
 }
 
+# the link outputs run from the partitions' pins straight to the top's ports,
+# where the window against the forwarded clock is timed; hold repair must
+# not put delay on them
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || ![regexp {^p[0-7]_tx_} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend fixed_nets [$net getName]
+      lappend fixed_insts [[$iterm getInst] getName]
+    }
+  }
+}
+set fixed_insts [lsort -unique $fixed_insts]
+
 # the partitions wait off the tree: the builder would balance their pins
 # against the top's registers without their own insertion, so they get a
 # trunk of their own after it, fed from the core_clk pin
@@ -49,7 +66,7 @@ proc trunk_cell {name master net x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] core_clk_trunk_$name]
-  set output [odb::dbNet_create $block core_clk_trunk_$name]
+  set output [odb::dbNet_create $block core_clk_trunk_${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
@@ -117,7 +134,7 @@ proc delay_ahead {pin cells} {
     set name core_clk_balance_$balance_count
     incr balance_count
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     $iterm disconnect
     $iterm connect $output
@@ -153,10 +170,96 @@ proc mean_partition {found} {
   return [expr {$sum / [llength [partition_pins]]}]
 }
 
-# once the register tree is built: the partitions' trunk, then a common delay
-# ahead of whichever side is early, then a trim at each early partition
+# registers below a clock net, through buffers and clock gates
+proc branch_sinks {net} {
+  set pending [list $net]
+  set sinks {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUFx* [$master getName]] || [string match ICG* [$master getName]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc branch_mean {sinks} {
+  set sum 0.0
+  set counted 0
+  foreach iterm $sinks {
+    if {![catch {slow_ps [pin_name $iterm]} arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr counted
+    }
+  }
+  return [expr {$counted ? $sum / $counted : 0.0}]
+}
+
+# the tree builder balances the clock gates' branches against the ungated
+# registers only coarsely: a packer branch came 80 ps early at the fast
+# corner, and 9,000 hold misses followed; every gate whose registers come
+# early gets a delay chain ahead of its clock pin, measured against the mean
+# of all registers under the mode mux
+proc balance_gates {} {
+  global balance_tolerance
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set mux_net [[[$block findInst u_core_mux.u_mux] findITerm Y] getNet]
+  set all [branch_sinks $mux_net]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        set sinks [branch_sinks $output]
+        if {[llength $sinks]} {
+          lappend gates [$inst getName]/CLK $sinks
+        }
+      }
+    }
+  }
+  set step 18.0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    mean_clock_arrival core_clk slow
+    set reference [branch_mean $all]
+    set added 0
+    set cells_added 0
+    foreach {pin sinks} $gates {
+      set mean [branch_mean $sinks]
+      if {$mean > 0.0 && $reference - $mean > $balance_tolerance} {
+        set cells [expr {max(1, int(round(($reference - $mean) / $step)))}]
+        delay_ahead $pin $cells
+        incr added
+        incr cells_added $cells
+      }
+    }
+    puts [format "clock tree: round %d, registers at %.1f ps, %d of %d gates early, %d balance cells" \
+      $round $reference $added [expr {[llength $gates] / 2}] $cells_added]
+    if {!$added} {
+      break
+    }
+  }
+}
+
+# once the register tree is built: the clock gates' branches, the
+# partitions' trunk, then a common delay ahead of whichever side is early,
+# then a trim at each early partition
 proc level_after_tree {} {
   global balance_tolerance
+  balance_gates
   build_trunk
   set_propagated_clock [all_clocks]
   set insertion [partition_insertion]
@@ -202,5 +305,64 @@ proc level_after_tree {} {
   foreach pin [partition_pins] {
     puts [format "clock tree: %s registers at %.1f ps, top registers at %.1f ps, %d trim cells" $pin \
       [dict get $found $pin] [dict get $found top] [expr {[dict exists $added $pin] ? [dict get $added $pin] : 0}]]
+  }
+  hang_write_clocks
+}
+
+# landing macros' write clocks: the macros need 50 ps of hold, and the data
+# from the partitions comes about 30 ps after the registers' clock at the
+# fast corner, so each write clock moves to the net of its ungated tree
+# within 40 um whose arrival comes nearest 80 ps (slow corner) before the
+# registers' mean; the read clocks stay on their leaves
+set write_clock_lead 80.0
+set write_clock_reach 40.0
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc drives_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc hang_write_clocks {} {
+  global write_clock_lead write_clock_reach
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set target [expr {[mean_clock_arrival core_clk slow] - $write_clock_lead}]
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm wclk]
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach net [tree_nets [tree_root [$iterm getNet]]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [drives_block $net]} {
+        continue
+      }
+      set arrival [slow_ps [pin_name $driver]]
+      lassign [$driver getAvgXY] ok dx dy
+      set error [expr {abs($arrival - $target)}]
+      set away [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDbUnitsPerMicron])}]
+      set cost [expr {max($error, 15.0) + 1e3 * max(0.0, $away - $write_clock_reach) + $away / 1e3}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_arrival $arrival
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock tree: %s/wclk on %s at %.1f ps, target %.1f ps" [$inst getName] [$best getName] $best_arrival $target]
   }
 }

@@ -6,3 +6,11 @@
 # routing keeps M2 to M7.
 set_routing_layers -signal M2-M8 -clock $clock_layers
 set layer_adjustments [concat $strip_adjustments M8 1.0]
+
+# synthesis leaves one TIEHI for all 1,054 constant pins of the die (the
+# landing macros' write masks among them), a net that spans the strip; each
+# constant pin gets a tie cell of its own beside it
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $tie
+}
+detailed_placement

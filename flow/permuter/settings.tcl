@@ -32,16 +32,18 @@ set tree_clocks {core_clk}
 # keep most of their tracks; M2 and M3 keep room for access to the cell pins
 set strip_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
 
-# repair after the tree: one setup pass over the top's 2,000 failing endpoints
-# ran past 12 minutes, so the tree and global route repair hold alone, with a
-# buffer budget, and the setup that is left stays in the reports
-if {$::env(FLOW_STAGE) in {cts global_route}} {
+# repair after the tree and at global route: the stages read the functional
+# constraints alone, since the combined pass with scan_clk on the same tree
+# made hold repair stall over 11,000 endpoints; one unbounded setup pass ran
+# past 12 minutes, so setup repair is held to two passes; hold repair that
+# reaches its buffer budget leaves the rest to the reports
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route}} {
   rename repair_timing repair_timing_full
   proc repair_timing {args} {
     if {"-setup" in $args} {
-      puts "repair_timing: setup repair skipped at $::env(FLOW_STAGE)"
-      return
+      repair_timing_full -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning
+    } elseif {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
+      puts "repair_timing: $message"
     }
-    repair_timing_full {*}$args -max_buffer_percent 10
   }
 }

@@ -128,7 +128,7 @@ proc delay_net {net name} {
   lassign [[$net getFirstOutput] getAvgXY] ok x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
   $delayed setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -188,7 +188,7 @@ dict for {name level_spec} $leaf_levels {
   for {set run 0} {$run < $runs} {incr run} {
     set first [expr {$run * [llength $keyed] / $runs}]
     set last [expr {($run + 1) * [llength $keyed] / $runs - 1}]
-    set net [odb::dbNet_create $block ${name}_leaf$run]
+    set net [odb::dbNet_create $block ${name}_branch$run]
     $net setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -268,7 +268,9 @@ if {[llength [info procs level_after_tree]]} {
 # timing after the tree: the constraints again, now against the built tree
 set ::clock_tree_built 1
 odb::dbBoolProperty_create $block clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 if {[llength $fixed_nets]} {
   set_dont_touch [get_nets $fixed_nets]

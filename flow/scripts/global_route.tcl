@@ -6,6 +6,9 @@ set layer_adjustments {}
 if {![info exists hold_margin]} {
   set hold_margin 5
 }
+if {![info exists port_buffer]} {
+  set port_buffer BUFx4f_ASAP7_75t_R
+}
 set hook $::env(FLOW_DIR)/$level/global_route.tcl
 if {[file exists $hook]} {
   source $hook
@@ -18,9 +21,54 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/global_r
 # repair on global-route parasitics, rerouting only what moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# routed, the weakest output-port drivers read up to 0.37 ns of slew at the slow
+# corner against the 0.32 ns limit, so repair keeps a margin
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# every input reaches its logic through a buffer or inverter, clocks aside.
+# After repair, hold buffers serve most ports, so only the bare ones get a
+# buffer at the pin.
+proc passes_through {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![passes_through [[$iterm getInst] getMaster]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_master ${name}_input]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "input [$bterm getName] buffered"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route.incremental.rpt -verbose

@@ -64,9 +64,11 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb" &&
     [odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"} {
   set ::clock_tree_built 1
 }
-puts "reading $::env(FLOW_SDC)"
-read_sdc $::env(FLOW_SDC)
-puts "read $::env(FLOW_SDC)"
+foreach sdc $::env(FLOW_SDC) {
+  puts "reading $sdc"
+  read_sdc $sdc
+  puts "read $sdc"
+}
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }

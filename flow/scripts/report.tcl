@@ -67,14 +67,14 @@ if {[info exists ::clock_tree_built]} {
   puts [exec cat $reports/$stage.clocks.txt]
 }
 
-# cells by threshold voltage, without taps and end caps
+# cells by threshold voltage, without taps, end caps, fill and decap
 set counts [dict create L 0 R 0 SL 0]
 set cells 0
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
@@ -91,3 +91,18 @@ dict for {vt count} $counts {
 close $area
 report_design_area
 puts [exec cat $reports/$stage.timing.txt $reports/$stage.area.txt]
+
+# a net named as an instance stops Yosys reading the written netlist
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their name with an instance: [lrange $clashes 0 9]"
+}
