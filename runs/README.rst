@@ -152,4 +152,50 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - 47,216, 7,997 um2
 
+   * - partition to GDS, first pass
+     - eaa05f4
+     - link_port
+     - GDS and views
+     - core +67.5, tx_clk +205, rx_fclk +269, TX window -185 (flow session, two corners)
+     - +2.3
+     - 0 (global route)
+     - 0
+     - 22,848, 67.6%
+   * - partition to GDS, TX window and names
+     - e9a76aa
+     - link_port
+     - GDS, views, sign-off
+     - core +39.6 (flow); sign-off TX window +4.4 / +1.9 at SS
+     - +2.9
+     - 0 (global route)
+     - 0
+     - 22,712, 67%
+   * - top clock tree, two setup passes and hold repair
+     - e9a76aa, RTL of 85f50d0
+     - permuter
+     - clock tree
+     - core -167 / -27,597 (396)
+     - core -35 (154)
+     - not run
+     - not run
+     - 66,704 cells
+   * - top global route, two iterations
+     - e9a76aa (see its record)
+     - permuter
+     - global route
+     - not read
+     - not read
+     - 6,359 (global route)
+     - not run
+     - 66,704 cells and 1,060 tie cells
+   * - flat timing, top at the tree with the routed partition
+     - e9a76aa
+     - both
+     - clock tree (top), GDS (partition)
+     - SS core -143.7 (498), TX window +4.7
+     - FF core -58.5 (2,668), SS core -121.1, shift SS -848.3
+     -
+     -
+     -
+
 Records of the runs that decided something are in this folder.

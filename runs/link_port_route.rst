@@ -3,7 +3,7 @@ Partition to GDS
 
 The partition was taken from placement through the clock tree, a hold pass in
 shift mode, global and detailed routing, fill, extraction and streaming with
-the stage scripts in ``flow/scripts`` (working tree on top of 74e6009, six
+the stage scripts in ``flow/scripts`` (commit e9a76aa, six
 threads). Its views were then written from the routed database, one corner a
 session. The first routed run (74e6009) is the reference in the tables below.
 
@@ -154,7 +154,7 @@ Results
 
    * - Figure
      - 74e6009
-     - Working tree
+     - e9a76aa
    * - Global route overflow
      - 0 (rerun: 3,090)
      - 0, 35.2% usage
@@ -186,11 +186,21 @@ Results
      - 25
      - 0
 
-``signoff run signoff/link_port.toml --record`` on this database passed lock,
-placement, grid, macros, size, structure, design, crossings, equiv,
-parasitics, electrical, corners, slack (45 of 45 items), bench, coverage,
-lvs, routing, exceptions, constrained, clocks, sdc and drc. Antenna, frozen
-and rebuilt had nothing to judge. Rtl failed: 131 registers (``u_tx_lane.stage[*]`` and others) have next states that differ from the RTL, and 89 registers of the netlist have no partner. Equiv, which compares the routed netlist with the synthesized one, passed, so the difference lies between the RTL and synthesis and was not worked on. Gatesim, mutants, power, ir and record had not finished when this record was written, so the row in ``runs/signoff.csv`` is not confirmed here.
+``signoff run signoff/link_port.toml --record`` on this database ended
+SIGNOFF FAIL with 26 checks passed and one failed. Lock, placement, grid,
+macros, size, structure, design, crossings, parasitics, electrical, equiv,
+corners, slack (setup +4.4 ps and hold +1.9 ps worst, both on the TX
+window at SS), bench, lvs, coverage (100% / 100%), routing, exceptions,
+constrained, clocks, sdc, drc, mutants (90% and 80%, 27 of 30 and 16 of
+20), gatesim, power (27.9 mW) and ir passed; antenna, frozen, rebuilt,
+levels, goals, faults and record had nothing to judge, and the run wrote
+its figures to ``runs/signoff.csv``. Rtl failed: 131 of 4,529 registers
+(``u_tx_lane.stage[*]`` and others) have next states that differ from the
+RTL, and 89 registers of the netlist have no partner. Those 89 are already
+unnamed in the synthesized netlist (``_35284_`` onwards, in the tx_clock
+domain), and equiv between the synthesized and routed netlists passed, so
+the difference arises in synthesis. Its cause was not found, and the item
+stands in ``signoff/pending``.
 
 The TX window closes by 1.9 ps at SS. That margin rests on the flow's
 extraction, which matched sign-off's to 0.1 ps here, and on the typical-only

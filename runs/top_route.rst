@@ -345,16 +345,209 @@ does only while overflow stays, so the committed RTL does not pass global
 routing at the top whatever the tree. The generic stage, which routes
 without allowing congestion, will stop there with GRT-0116.
 
+Restructured RTL to the clock tree
+----------------------------------
+
+The committed restructured RTL (de412d2) was synthesized and taken through
+the stages with the partition's views written from its routed database
+(the LEF is unchanged, the core_clk pin now carries 187 to 236 ps of
+clock-tree path at the slow corner). It has 48,189 cells (10,811 um2),
+and the outline stays 387.072 x 185.76 um with a 54.54 um strip at 55.9%
+utilization. Global placement ended with 40.8% of its tiles overflowed.
+
+.. list-table:: Stage times, restructured RTL
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis
+     - 134
+   * - floorplan / grid / global placement / placement
+     - 29 / 87 / 146 / 76
+   * - clock tree, without repair
+     - about 420
+
+The hook's trunk and one delay cell (24 ps) ahead of it put the partitions'
+registers at 423 to 432 ps against 429 ps for the top's own, at the slow
+corner with placement parasitics:
+
+.. code-block:: text
+
+   clock      corner  sinks      min     mean      max
+   core_clk   slow   14138    187.4    429.0    534.7
+   core_clk   fast   14138    122.8    252.1    318.2
+   hclk       slow     151    111.1    112.1    113.2
+
+The minimum is the partitions' pins, whose registers see the view's
+insertion on top of it. Every sink is under 595 ps. The clock pins of
+``u_landing6`` joined a delay chain ahead of a clock gate again.
+
+Hold repair after the tree found 11,035 failing endpoints and made no
+step in 9 minutes, and setup repair had not finished a pass in 12 minutes
+in the earlier runs, so the top's settings now skip timing repair at the
+clock tree and at global routing. The slack after the tree is therefore
+before repair:
+
+.. list-table:: Timing after the tree, no repair
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS, slow (ps)
+     - Failing
+     - Hold WNS, fast (ps)
+     - Failing
+   * - core_clk
+     - -362
+     - 599
+     - -99
+     - 4,836
+   * - hclk
+     - +655
+     - 0
+     - -11
+     - 7
+   * - p*_tx_fclk (each port)
+     - -171
+     - 144
+     - -124
+     - 144
+   * - scan_clk
+     - +2,284
+     - 0
+     - -142
+     - 7,162
+
+The worst setup paths start at the core reset synchronizer's last stage
+and end at the landing write-address registers of ports 5 and 7, through
+the chain of wire buffers that placement's design repair put on the reset
+net across the strip. The register tree itself spends 160 ps on seven
+delay buffers ahead of its root, which the tree builder adds to balance
+its gated branches. The worst core_clk hold paths run from the partitions into the
+landing macros' write data, as before, now 99 ps short with the routed
+views' insertion.
+
+Clock tree with the functional constraints
+------------------------------------------
+
+The stages after placement now read the functional constraints
+(``permuter.common.sdc`` and ``permuter.func.sdc``) in place of the combined
+file. With scan_clk on the same tree through the mode muxes, the combined
+pass gave every register pair a second clock relation, and hold repair over
+11,035 endpoints made no step in nine minutes. With the functional
+constraints alone it inserted 8,500 buffers in four minutes. Shift-mode
+timing is left to the sign-off run. The same placed database
+(``build/pd_top/flow/permuter/place.odb`` of the RTL of 85f50d0) was taken
+through the tree four times, and each run showed one more cause.
+
+Three things in the tree were the cause of most hold misses:
+
+- The tree builder balances the clock gates' branches against the
+  ungated registers only coarsely. A packer register behind its gate was
+  clocked at 206 ps at the fast corner and the next register of its scan
+  chain, on the ungated tree, at 286 ps (hold -64 ps on that SI pin). The
+  top's hook now measures the registers behind each of the 182 clock gates
+  against the mean of all registers under the mode mux, and puts a chain of
+  delay cells ahead of each gate whose registers are more than 10 ps early
+  (54 gates and 77 cells in the first round, 56 and 56 in the second).
+- The generic step hung each landing macro's clock pins on the nearest
+  leaf, which for four macros was a net in the tree builder's delay chain.
+  Data from a partition reaches a macro about 30 ps after the registers'
+  clock at the fast corner, and the macro asks for 50 ps of hold. Each
+  write clock now moves to the net of the ungated tree within 40 um whose
+  arrival comes nearest 80 ps (slow corner) before the registers' mean. The
+  sixteen write clocks landed at 347 to 375 ps against a target of 360 ps.
+  The read clocks stay on their leaves.
+- A first version of that move chose among all leaves by arrival alone.
+  It put all sixteen write clocks on one leaf behind a clock gate, which
+  would have gated the macros, and hold went to -1,455 ps. It was stopped,
+  and the move now keeps to the macro's own ungated tree.
+
+Setup repair is held to two passes over each failing endpoint. Those two
+passes rebuffered the core reset's distribution, whose chain of wire
+buffers across the strip had made the worst path (-362 ps into the landing
+write addresses). Hold repair that reaches its budget of 15% more buffers
+now leaves the rest to the reports, where it used to stop the stage.
+
+.. list-table:: Timing after the tree, slow corner setup and fast corner hold, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - core_clk setup WNS (ps) / failing
+     - core_clk hold WNS (ps) / failing
+     - Hold buffers
+     - Cells
+   * - no repair, combined constraints (earlier)
+     - -362 / 599
+     - -99 / 4,836
+     - 0
+     - 53,330
+   * - hold repair only
+     - -382 / 685
+     - -57 / 1,496
+     - 8,517 (budget reached)
+     - 61,974
+   * - two setup passes, then hold repair
+     - -167 / 396
+     - -35 / 154
+     - 6,001
+     - 66,704
+
+The last run went on to global routing. Its worst setup paths now start at
+the write ports' ready inputs (``wr2_ready`` and ``wr5_ready``, -167 ps into
+the landing macros and their write-address registers), whose input delay
+leaves about half the cycle. Each port's ``p*_tx_data`` paths read -171 ps
+(setup) and -124 ps (hold) against ``p*_tx_fclk`` in the flow's session,
+which loads both corners and so mixes a generated clock's latencies. The
+nets from the partitions' pins to those ports are kept out of repair.
+The tree's core_clk insertion at the slow corner is 207 to 542 ps over
+14,138 sinks, the minimum being the partitions' pins, under the 595 ps cap.
+
+Global routing after the tree
+-----------------------------
+
+The die-wide tie net was found through the router's warning (``Net
+_42058_ has a large fanout of 1055 terminals``): one TIEHI cell fed the
+1,024 write-mask pins of the sixteen landing macros and the reset
+synchronizers' constant pins. The top's global-route hook now gives each
+constant pin a tie cell of its own (``repair_tie_fanout``), 1,054 TIEHI and
+6 TIELO cells.
+
+With the stock 50 congestion iterations the router spent about 80 s an
+iteration (nearly three minutes under the load of the other runs) and had
+not finished after an hour, so a second run read the overflow after two
+iterations, with the congestion allowed and the clock nets' non-default
+rules taken off (the router otherwise loops on disabling them one net at a
+time):
+
+.. code-block:: text
+
+   M2    368973   190056   51.51%   4 / 0 / 1303
+   M4    523020   277350   53.03%   5 / 0 / 2680
+   M6    444768   261027   58.69%   6 / 0 / 2362
+   Total 3313065 1268385   38.28%  17 / 6 / 6359
+
+All but 166 of the overflow lies in the strip over the receive halves of
+ports 3 and 4 (963 and 4,490 in 24 um columns at x = 169 to 193 um and
+218 to 242 um), where the landing pairs take M2 and M4 from the strip and
+the packer's east-west buses cross. The earlier measurement of the same
+RTL (35 / 182 / 45 horizontal) had no layer adjustment, no hold buffers and
+the single tie net, and the hook's adjustments now take 30% of M2 and 10%
+of M4 and M6. How many of the tree stage's 6,001 hold buffers stand in
+those two columns was not counted.
+
 Not run or not checked
 ----------------------
 
-The restructured RTL was taken only to global placement and global
-routing, and its timing was not read. Detailed routing and the final
-stages were not run on the top, so the M5 to M7 vias of the link resets
-under the partitions are not yet proven. The clock tree was balanced at
-the slow corner with placement parasitics and with the partition's
-insertion entered by hand from its global route, and it needs views written
-from the partition's routed database. Timing repair after the tree has not
-finished in either run that reached it, so no slack after repair is given.
-The generic clock-tree stage has no call after the tree yet, so the
-balancing ran from a copy of it with that call added.
+These runs used the stage scripts of commit e9a76aa except the generic
+global-route script, which here ran without the port-buffer step and the
+slew and capacitance margins that the partition's run added later, and with
+two congestion iterations and the congestion allowed. A run with the stock
+50 iterations on the same database was still routing when this record was
+written. The views the top was balanced to are those of the partition's
+first routed database (74e6009); the partition has since been routed again
+with new launch flops and leaf buffers, and flat timing shows the top and
+the partitions out of step. The global-route stage's own repair had not
+passed its first iteration of repair_design after twenty minutes on the
+overflowed routing and was stopped. Detailed routing, the final stages, the
+top's GDS, its views and its full sign-off run have not been run. Shift-mode
+timing of the top was not read after the tree.

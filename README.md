@@ -9,26 +9,33 @@ copies of the hardened partition `link_port`, one per die-to-die link, and
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/images/permuter_place.png" width="520" alt="placed top level">
+<img src="doc/images/permuter_cts.png" width="520" alt="top level after its clock tree">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The placed top (eight partitions along the south edge, the landing-buffer
+The top after its clock tree (eight partitions along the south edge, the landing-buffer
 pairs in the strip above each partition's receive half) and the placed
 partition (send-buffer macros on its west edge, link pins on its south edge).
 
 **Status: not signed off.** The partition `link_port` is routed, filled and
-streamed to GDS, with its LEF and Liberty views written from the routed
-database; its full `signoff run` ends FAIL (below). The top is placed on the
-restructured RTL but not yet given its clock tree or routing.
+streamed to GDS, with its views written from the routed database; its full
+`signoff run` fails only on `rtl`, which stands in `signoff/pending`
+(26 checks pass, gatesim, equiv, power and ir among them). The top has its clock tree and is held at global
+routing by congestion in the strip over ports 3 and 4, so it has no GDS and
+no full sign-off run yet.
+
+**RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
+changed since, and a later change needs a reason from a report, a review or
+a failing test. The known miss in it is rule 3's abort-credit case (below).
 
 <img src="doc/images/link_port_route.png" width="120" alt="routed partition">
 
 ## Targets and results
 
-Figures of the partition come from the flow and `signoff run
-signoff/link_port.toml` on the working tree of commit `eaa05f4` (the flow
-scripts of that commit); RTL and bench figures from `eaa05f4`. Top figures
-marked a43fc32 are from the placement of the earlier RTL.
+Partition figures come from the flow of commit `e9a76aa` and `signoff run
+signoff/link_port.toml --record` on its routed database
+(`runs/link_port_route.rst`). Top figures come from the same scripts run on
+the placed top of the RTL of `85f50d0` (`runs/top_route.rst`). RTL and bench
+figures are from `85f50d0` onwards, the RTL being unchanged.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,53 +43,63 @@ marked a43fc32 are from the placement of the earlier RTL.
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
-| Mutants caught, all / control | 85% / 70% | 90% / 80% (27 of 30) | `signoff run` link_port | met |
+| Mutants caught, all / control | 85% / 70% | 90% / 80% (27 of 30, 16 of 20) | `signoff run` link_port | met |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | same | met |
-| Partition routed setup, SS | 0 | core_clk +67.5 ps, tx_clk +205 ps, rx_fclk +269 ps | flow final report | met |
-| Partition routed hold, FF | 0 | +2.3 ps worst | same | met |
-| TX window against tx_fclk | ±30 ps | -185 ps (setup side), -136 ps (hold side), 144 bits | same | open |
-| Partition DRC (router) | 0 | 0 violations | `signoff run` link_port | met |
-| Partition utilization after routing | 62% at the start | 67.6% final, 22,848 placed cells | same | met |
-| Partition slew | 0.32 ns | 7 pins over, worst 0.370 ns | same | open |
-| Top placed setup, core_clk | within about 5% | -221 ps (a43fc32, old RTL); not yet read on the new RTL | flow | open |
-| Top routability | no overflow | about 2,100 global-route overflow on the restructured RTL (first version), 5 gcells on the link-reset nets with the M8 capacity hook | `runs/top_route.rst` | open |
-| Whole design | about 202,000 placed cells | about 230,000 (8 x 22,848 routed + about 48,000 placed) | flow | estimate |
-| Sign-off at both levels | SIGNOFF PASS | link_port FAIL; permuter not run past its early checks | | open |
+| Partition routed setup, SS | 0 | core_clk +39.6 ps (flow report) | flow final report | met |
+| Partition routed hold, FF | 0 | +2.9 ps (flow report) | same | met |
+| TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.4 / +9.1 / +11.1 ps, hold +1.9 / +6.9 / +9.8 ps | `signoff run` link_port, slack | met |
+| Partition removal, shift mode | 0 | +69.5 ps SS | same | met |
+| Partition DRC (router and deck) | 0 | 0 | same | met |
+| Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
+| Partition utilization after routing | 62% at the start | 67% final, 22,712 placed cells | flow | met |
+| Top insertion, core_clk, every sink | at most 595 ps | 207 to 542 ps at SS (placement parasitics) | top clock tree | met, estimate |
+| Top after the tree, core_clk setup / hold | 0 | -167 ps (396 endpoints) / -35 ps (154) | top clock tree, flow report | open |
+| Top routability | no overflow | 6,359 after two iterations, in the strip over ports 3 and 4 | top global route | open |
+| Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` (below) | open |
+| Whole design | about 202,000 placed cells | about 248,000 (8 x 22,712 routed + 66,704 after the top's tree) | flow | estimate |
+| Partition power, TT | none set | 27.9 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
+| Sign-off at both levels | SIGNOFF PASS | link_port FAIL on rtl alone (run before the pending row was written); permuter not run past its early checks | `runs/signoff.csv` | open |
 
 ## What is closed and what is open
 
-Closed on this commit:
+Closed:
 - the specification, the interface and the review table; the reference
   model and golden frames; the Murphi models (`make model`, outside CI);
-- the RTL of both levels with the protocol rules 1, 2, 4, 5 and 7 and most
-  of 3, the top restructured for routability (per-port send and control
-  stages beside each partition, narrow control and COUNTS paths); the
-  partitions' scan chains on top ports 4 to 27;
-- the bench, ten runs passing, with coverage and mutants in CI; the proof of
-  the TX launch (`make tx-proof`), which the tx_clk to tx_fclk multicycle
-  rests on;
-- the partition through clock tree, routing, fill, extraction and GDS, its
-  views written one corner a session from the routed database;
-- the project's own checks (`scripts/checks.mk`: utilization, channels, SLVT,
-  clock insertion and skew, lane tables, flat timing, reset and scan shift
-  simulations), each seen to fail on a bad input; they have run on placed
-  databases only.
+- the RTL of both levels, frozen at `85f50d0`; the bench, ten runs passing,
+  with coverage and mutants in CI; the TX launch proof (`make tx-proof`);
+- the partition through clock tree, a shift-mode hold stage, routing, fill,
+  extraction and GDS, its views one corner a session from the routed
+  database, and its full sign-off run recorded in `runs/signoff.csv`;
+- the top's clock tree: a trunk to the partitions balanced to their views,
+  each clock gate's branch balanced against the ungated registers, the
+  landing macros' write clocks ahead of the registers for the macros' hold;
+- the project's own checks (`scripts/checks.mk`), each seen to fail on a bad
+  input; flat timing has run on the top's tree-stage database with the routed
+  partition.
 
 Open:
-- The partition's full sign-off fails on: the TX window (the launch flops and
-  forwarded clock are not yet within ±30 ps), 7 slew misses, 25 nets with
-  partial parasitics, and the checks that read the routed netlist (gatesim,
-  equiv, rtl, structure, crossings, power, ir), which stopped with a Yosys
-  error on `final.v` that is not yet diagnosed; `record` needs a
-  `--record` run.
+- Partition sign-off: `rtl` fails (131 registers whose next state differs
+  from the RTL, most in `u_tx_lane.stage`, and 89 netlist registers with no
+  partner), while `equiv` between the synthesized and routed netlists
+  passes. The 89 are already unnamed in the synthesized netlist (`_35284_`
+  and on, in the tx_clock domain), so the mismatch comes from synthesis; the
+  cause inside Yosys's script was not found.
+- Mutant survivors in the partition's run (7 of 50, above both bars) have
+  no better test yet: reset-synchronizer outputs stuck at 1 in
+  `tx_framer` and `recv_fifo`, `test_mode` stuck at 0 in the RX clock mux,
+  one Gray-code bit in `send_buffer`, `word_valid` stuck at 1 in `rx_lane`,
+  and `write_valid` stuck at 0 in `send_buffer`.
 - Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
   partition's `port_control` already holds; `+test=protocol +rule=3` fails
   with one error and is not in the listed runs.
-- The top: clock tree (a trunk hook balances the partitions to within 86 ps
-  with placement parasitics), routing, GDS, views and sign-off; timing repair
-  after the tree did not finish in the trial runs.
-- Flat timing and the own checks on routed data of both levels; RTL freeze is
-  not declared.
+- The top: global routing overflows (6,359 after two iterations, 93% of it
+  in two 24 um columns over the landing pairs of ports 3 and 4); detailed
+  routing, GDS, views, the full sign-off run and the own checks on routed
+  data wait for it. Setup after the tree is limited by the write ports'
+  ready inputs (`wr*_ready`, -167 ps) and hold by 154 endpoints.
+- Flat timing was run with the top at its tree stage (placement parasitics)
+  against the partition's routed extraction; the top was balanced to the
+  partition's earlier views, and flat hold misses at both corners follow.
 
 ## Use
 
