@@ -512,9 +512,11 @@ synchronizers' constant pins. The top's global-route hook now gives each
 constant pin a tie cell of its own (``repair_tie_fanout``), 1,054 TIEHI and
 6 TIELO cells.
 
-With the stock 50 congestion iterations the router spent about 80 s an
-iteration (nearly three minutes under the load of the other runs) and had
-not finished after an hour, so a second run read the overflow after two
+With the stock 50 congestion iterations the router spent 80 s to three
+minutes an iteration, by the load of the other runs. After all 50, in 2 h
+40 min, overflow remained: the router began taking the clock nets'
+non-default rules off one net at a time and starting its iterations again,
+and the run was stopped. A second run read the overflow after two
 iterations, with the congestion allowed and the clock nets' non-default
 rules taken off (the router otherwise loops on disabling them one net at a
 time):
@@ -535,15 +537,43 @@ the single tie net, and the hook's adjustments now take 30% of M2 and 10%
 of M4 and M6. How many of the tree stage's 6,001 hold buffers stand in
 those two columns was not counted.
 
+The same database, routed the same way with only the adjustments changed,
+shows how much of the overflow is the hook's reserve rather than the
+wiring:
+
+.. list-table:: Global routing of the top after the tree, two iterations, by layer adjustment
+   :header-rows: 1
+
+   * - Adjustments (M2 / M3 / M4 / M5 / M6 / M7)
+     - Overflow M2 / M4 / M6
+     - Vertical overflow
+     - Total
+   * - 0.30 / 0.20 / 0.10 / 0.15 / 0.10 / 0.10 (the hook's)
+     - 1,303 / 2,680 / 2,362
+     - 14
+     - 6,359
+   * - 0.15 / 0.10 / 0 / 0.05 / 0 / 0.05
+     - 127 / 295 / 617
+     - 4
+     - 1,043
+   * - none
+     - 37 / 274 / 228
+     - 2
+     - 541
+
+With no reserve the strip's horizontal layers are 41 to 45% used on
+average, so the overflow is local to the two centre columns. The next run
+should keep a smaller reserve and be judged by detailed routing, which was
+not reached here; whether detailed routing finds the pin access that the
+reserve was meant to keep is not known.
+
 Not run or not checked
 ----------------------
 
 These runs used the stage scripts of commit e9a76aa except the generic
 global-route script, which here ran without the port-buffer step and the
 slew and capacitance margins that the partition's run added later, and with
-two congestion iterations and the congestion allowed. A run with the stock
-50 iterations on the same database was still routing when this record was
-written. The views the top was balanced to are those of the partition's
+two congestion iterations and the congestion allowed. The views the top was balanced to are those of the partition's
 first routed database (74e6009); the partition has since been routed again
 with new launch flops and leaf buffers, and flat timing shows the top and
 the partitions out of step. The global-route stage's own repair had not
