@@ -33,8 +33,9 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 
 Partition figures come from the flow of commit `e9a76aa` and `signoff run
 signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`). Top figures come from the same scripts run on
-the placed top of the RTL of `85f50d0` (`runs/top_route.rst`). RTL and bench
+(`runs/link_port_route.rst`). Top figures come from those scripts, with the
+differences that its record lists, run on the placed top of the RTL of
+`85f50d0` (`runs/top_route.rst`); flat timing is in `runs/flat_timing.rst`. RTL and bench
 figures are from `85f50d0` onwards, the RTL being unchanged.
 
 | Target (the specification's) | Limit | Measured | Run | State |
@@ -55,7 +56,7 @@ figures are from `85f50d0` onwards, the RTL being unchanged.
 | Top insertion, core_clk, every sink | at most 595 ps | 207 to 542 ps at SS (placement parasitics) | top clock tree | met, estimate |
 | Top after the tree, core_clk setup / hold | 0 | -167 ps (396 endpoints) / -35 ps (154) | top clock tree, flow report | open |
 | Top routability | no overflow | 6,359 after two iterations, in the strip over ports 3 and 4 | top global route | open |
-| Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` (below) | open |
+| Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` | open |
 | Whole design | about 202,000 placed cells | about 248,000 (8 x 22,712 routed + 66,704 after the top's tree) | flow | estimate |
 | Partition power, TT | none set | 27.9 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port FAIL on rtl alone (run before the pending row was written); permuter not run past its early checks | `runs/signoff.csv` | open |
