@@ -197,5 +197,14 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      -
+   * - partition, synthesis without read registers
+     - this commit
+     - link_port
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - core +37.2 (flow); sign-off TX window +4.1 / +1.9 at SS
+     - +3.7
+     - 0 (global route)
+     - 0
+     - 22,512, 68%
 
 Records of the runs that decided something are in this folder.

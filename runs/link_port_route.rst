@@ -207,3 +207,90 @@ extraction, which matched sign-off's to 0.1 ps here, and on the typical-only
 SRAM views, which do not touch these paths. Hold in shift mode on the
 launch flops' scan buffers and the removal margin were repaired on placement
 parasitics only. The permuter flow has no shift-mode hold stage yet.
+
+Synthesis without read registers
+--------------------------------
+
+The 89 unnamed registers came from one Yosys step. The lane's first stage
+takes ``block ^ KEYSTREAM[138*block_index +: 138]``, which Yosys turns into
+an 8 x 138 ROM. ``memory_dff`` then pulled the framer's block counter into
+the ROM's read port as its address register, and ``memory_map`` made one
+flop for each of the 93 distinct keystream columns:
+
+.. code-block:: text
+
+   Checking read port address ...: merged address FF to cell.
+   Extracted data FF from read port 0 of ...: $rdreg[0]
+
+The netlist's ``u_tx_lane.stage[*]`` then computed ``block ^ column``
+against flops that have no partner in the RTL, so rtl could not match the
+stage. Four of the 93 columns equal a counter bit or a constant, which is
+why a few stage bits passed, and one equals the XOR of two counter bits,
+which rtl reported as the one register that differs. Synthesis of
+``tx_lane`` alone with the same steps, with and without ``-nordff``, gave
+these figures (the slack is from sta on the mapped netlist before
+placement):
+
+.. list-table:: tx_lane's read register, synthesis alone
+   :header-rows: 1
+
+   * - SYNTH_ARGS
+     - Flops
+     - Unnamed flops
+     - Area
+     - Worst slack into the first stage
+   * - ``-noabc``
+     - 4,600
+     - 93
+     - 3,443 um2
+     - 667 ps
+   * - ``-noabc -nordff``
+     - 4,507
+     - 0
+     - 3,413 um2
+     - 588 ps
+
+No other memory of the partition has a read register, so every other
+flop is the same. The partition's ``config.mk`` now passes ``-nordff``,
+and the partition was taken through the whole flow again with the
+scripts of e9a76aa (the top's global-route changes that followed do not
+act on the partition's netlist, whose input nets carry no fixed instance).
+The cell area fell by 30 um2, so the outline came out one row pitch
+shorter, 48.384 x 129.6 um, at 61.9% of the core at the start.
+
+.. list-table:: Partition with -nordff, flow reports
+   :header-rows: 1
+
+   * - Figure
+     - Before (e9a76aa)
+     - After
+   * - Synthesized cells
+     - 20,392
+     - 20,205
+   * - Placed cells after routing, utilization
+     - 22,712, 67%
+     - 22,512, 68%
+   * - Core setup SS / hold FF
+     - +39.6 / +2.9 ps
+     - +37.2 / +3.7 ps
+   * - Detailed routing violations
+     - 0
+     - 0
+   * - core_clk insertion SS (min / mean / max)
+     - not kept
+     - 221.7 / 235.3 / 253.3 ps
+
+``signoff run signoff/link_port.toml --record`` on the new database ended
+SIGNOFF PASS, with 27 checks passed and frozen, antenna, rebuilt, levels,
+goals, faults and record not applicable. Rtl passed: the 96 CRC state
+registers that its proof could not settle rest on 20,000 random cycles,
+as its note says. The slack check gave the TX window at +4.1 / +8.7 /
++10.6 ps (setup, SS / TT / FF) and +1.9 / +7.0 / +9.9 ps (hold), and
+removal in shift mode +62.7 ps at SS. Mutants caught 90% and 80% (27 of
+30, 16 of 20) with the same seven survivors as before, coverage was 100%
+of 481 lines and 197 branches, power 27.4 mW at TT (an estimate, with
+typical-only SRAM views) and IR drop 0.60% per rail. The run wrote its
+figures to ``runs/signoff.csv``. A first run of the same database, made
+while ``signoff/pending`` still held the rtl row, was stopped once rtl had
+reported that nothing failed under that row; the row was removed and the
+run made again.

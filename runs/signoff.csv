@@ -2,17 +2,17 @@ name,figure,value
 link_port,bench_link_bits_per_cycle,128
 link_port,bench_release_to_credit_cycles,4.3
 link_port,bench_row_pair_cycles,256
-link_port,cell_area_um2,3540.94
-link_port,core_area_um2,6130.6
-link_port,die_area_um2,6322.82
+link_port,cell_area_um2,3529.75
+link_port,core_area_um2,6079.51
+link_port,die_area_um2,6270.57
 link_port,excepted_endpoints,1458
 link_port,exceptions,24
-link_port,hold_slack_ns,0.001878
+link_port,hold_slack_ns,0.001894
 link_port,max_delays_ns,1.9088
 link_port,multicycles,-1
 link_port,period_ns,0.909
-link_port,power_mw,27.8663
-link_port,setup_slack_ns,0.00438
-link_port,synth_cells,20392
-link_port,timed_endpoints,19623
-link_port,wire_length_um,154182
+link_port,power_mw,27.4192
+link_port,setup_slack_ns,0.004137
+link_port,synth_cells,20205
+link_port,timed_endpoints,19251
+link_port,wire_length_um,156298

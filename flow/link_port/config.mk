@@ -13,7 +13,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# the keystream lookup stays logic after the block counter: with a read
+# register pulled into it, the 93 keystream columns became unnamed flops that
+# no longer match the lane's first pipeline stage
+export SYNTH_ARGS = -noabc -nordff
 
 # abc maps for the core clock; the SDC sets its period through a variable
 export ABC_CLOCK_PERIOD_IN_PS = 909

@@ -28,10 +28,6 @@ set hold_margin 10
 # short tree, since following core_clk would take it past its 350 ps cap
 set tree_clocks {core_clk}
 
-# global route: M2, M4 and M6 carry every east-west wire of the strip, so they
-# keep most of their tracks; M2 and M3 keep room for access to the cell pins
-set strip_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
-
 # repair after the tree and at global route: the stages read the functional
 # constraints alone, since the combined pass with scan_clk on the same tree
 # made hold repair stall over 11,000 endpoints; one unbounded setup pass ran
@@ -40,10 +36,23 @@ set strip_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
 if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route}} {
   rename repair_timing repair_timing_full
   proc repair_timing {args} {
+    # With both corners in one session the forwarded clocks take the fast
+    # corner's latency against slow data, so their data ports read about 125 ps
+    # short in both checks. Their nets are fixed and sign-off judges the window
+    # a corner at a time, so repair leaves them out.
+    set window [get_ports p*_tx_data*]
+    set_false_path -to $window
     if {"-setup" in $args} {
       repair_timing_full -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning
+    } elseif {$::env(FLOW_STAGE) eq "global_route"} {
+      # Each hold buffer here routes the whole die again to update its
+      # parasitics, and the first round over 4,302 endpoints had not ended
+      # after 12 minutes. Hold is repaired after the tree and read again on
+      # the routed database.
+      puts "repair_timing: hold repair left out at global route"
     } elseif {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
       puts "repair_timing: $message"
     }
+    unset_path_exceptions -to $window
   }
 }

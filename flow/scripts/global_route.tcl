@@ -29,8 +29,13 @@ repair_timing -hold -hold_margin $hold_margin
 
 # every input reaches its logic through a buffer or inverter, clocks aside.
 # After repair, hold buffers serve most ports, so only the bare ones get a
-# buffer at the pin.
-proc passes_through {master} {
+# buffer at the pin. A fixed instance, such as a hardened partition at the
+# top, stays on the port's net, since it cannot be disconnected.
+proc passes_through {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  set master [$inst getMaster]
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
@@ -48,7 +53,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![passes_through [[$iterm getInst] getMaster]]} {
+    if {![passes_through [$iterm getInst]]} {
       set bare 1
     }
   }
@@ -62,8 +67,10 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${name}_buffered]
   foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $buffered
+    if {![[$iterm getInst] isDoNotTouch]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered

@@ -16,12 +16,11 @@ The top after its clock tree (eight partitions along the south edge, the landing
 pairs in the strip above each partition's receive half) and the placed
 partition (send-buffer macros on its west edge, link pins on its south edge).
 
-**Status: not signed off.** The partition `link_port` is routed, filled and
-streamed to GDS, with its views written from the routed database; its full
-`signoff run` fails only on `rtl`, which stands in `signoff/pending`
-(26 checks pass, gatesim, equiv, power and ir among them). The top has its clock tree and is held at global
-routing by congestion in the strip over ports 3 and 4, so it has no GDS and
-no full sign-off run yet.
+**Status: the partition is signed off, the top is not.** The partition
+`link_port` is routed, filled and streamed to GDS, with its views written
+from the routed database, and its full `signoff run` ends SIGNOFF PASS
+(27 checks pass, none pending). The top is being taken through routing on
+those views (see below for how far it got).
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
@@ -31,9 +30,10 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 
 ## Targets and results
 
-Partition figures come from the flow of commit `e9a76aa` and `signoff run
-signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`). Top figures come from those scripts, with the
+Partition figures come from the flow of the commit that adds
+`-nordff` to its synthesis (the scripts of `e9a76aa` otherwise) and
+`signoff run signoff/link_port.toml --record` on its routed database
+(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from those scripts, with the
 differences that its record lists, run on the placed top of the RTL of
 `85f50d0` (`runs/top_route.rst`); flat timing is in `runs/flat_timing.rst`. RTL and bench
 figures are from `85f50d0` onwards, the RTL being unchanged.
@@ -46,20 +46,21 @@ figures are from `85f50d0` onwards, the RTL being unchanged.
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
 | Mutants caught, all / control | 85% / 70% | 90% / 80% (27 of 30, 16 of 20) | `signoff run` link_port | met |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | same | met |
-| Partition routed setup, SS | 0 | core_clk +39.6 ps (flow report) | flow final report | met |
-| Partition routed hold, FF | 0 | +2.9 ps (flow report) | same | met |
-| TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.4 / +9.1 / +11.1 ps, hold +1.9 / +6.9 / +9.8 ps | `signoff run` link_port, slack | met |
-| Partition removal, shift mode | 0 | +69.5 ps SS | same | met |
+| Partition routed setup, SS | 0 | core_clk +37.2 ps (flow report) | flow final report | met |
+| Partition routed hold, FF | 0 | +3.7 ps (flow report) | same | met |
+| TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.1 / +8.7 / +10.6 ps, hold +1.9 / +7.0 / +9.9 ps | `signoff run` link_port, slack | met |
+| Partition removal, shift mode | 0 | +62.7 ps SS | same | met |
 | Partition DRC (router and deck) | 0 | 0 | same | met |
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
-| Partition utilization after routing | 62% at the start | 67% final, 22,712 placed cells | flow | met |
+| Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
+| Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
 | Top insertion, core_clk, every sink | at most 595 ps | 207 to 542 ps at SS (placement parasitics) | top clock tree | met, estimate |
 | Top after the tree, core_clk setup / hold | 0 | -167 ps (396 endpoints) / -35 ps (154) | top clock tree, flow report | open |
 | Top routability | no overflow | 6,359 after two iterations, in the strip over ports 3 and 4 | top global route | open |
 | Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` | open |
 | Whole design | about 202,000 placed cells | about 248,000 (8 x 22,712 routed + 66,704 after the top's tree) | flow | estimate |
-| Partition power, TT | none set | 27.9 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port FAIL on rtl alone (run before the pending row was written); permuter not run past its early checks | `runs/signoff.csv` | open |
+| Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS; permuter not run past its early checks | `runs/signoff.csv` | link_port met, permuter open |
 
 ## What is closed and what is open
 
@@ -70,7 +71,9 @@ Closed:
   with coverage and mutants in CI; the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS, its views one corner a session from the routed
-  database, and its full sign-off run recorded in `runs/signoff.csv`;
+  database, and its full sign-off run, SIGNOFF PASS, recorded in
+  `runs/signoff.csv` (its rtl check passes since synthesis keeps the
+  keystream lookup as logic, `-nordff`);
 - the top's clock tree: a trunk to the partitions balanced to their views,
   each clock gate's branch balanced against the ungated registers, the
   landing macros' write clocks ahead of the registers for the macros' hold;
@@ -79,12 +82,6 @@ Closed:
   partition.
 
 Open:
-- Partition sign-off: `rtl` fails (131 registers whose next state differs
-  from the RTL, most in `u_tx_lane.stage`, and 89 netlist registers with no
-  partner), while `equiv` between the synthesized and routed netlists
-  passes. The 89 are already unnamed in the synthesized netlist (`_35284_`
-  and on, in the tx_clock domain), so the mismatch comes from synthesis; the
-  cause inside Yosys's script was not found.
 - Mutant survivors in the partition's run (7 of 50, above both bars) have
   no better test yet: reset-synchronizer outputs stuck at 1 in
   `tx_framer` and `recv_fifo`, `test_mode` stuck at 0 in the RX clock mux,
