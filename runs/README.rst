@@ -198,7 +198,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
    * - partition, synthesis without read registers
-     - this commit
+     - 685433c
      - link_port
      - GDS, views, sign-off (SIGNOFF PASS)
      - core +37.2 (flow); sign-off TX window +4.1 / +1.9 at SS
@@ -206,5 +206,23 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route)
      - 0
      - 22,512, 68%
+   * - top on the signed-off partition, clock tree
+     - 685433c
+     - permuter
+     - clock tree
+     - core -121.7 / -18,414 (372)
+     - core -26.4 (200)
+     - not run
+     - not run
+     - 66,214, 10,263 um2
+   * - top on the signed-off partition, global route
+     - this commit
+     - permuter
+     - global route
+     - core -127.1 / -5,387 (165)
+     - core -63.1 (1,125), no hold repair
+     - 0 (global route, 29 rounds)
+     - not run
+     - not read
 
 Records of the runs that decided something are in this folder.

@@ -567,6 +567,150 @@ should keep a smaller reserve and be judged by detailed routing, which was
 not reached here; whether detailed routing finds the pin access that the
 reserve was meant to keep is not known.
 
+Top on the signed-off partition
+-------------------------------
+
+The top was taken again from its floorplan with the views of the
+partition that signed off (48.384 x 129.6 um, one row pitch shorter than
+before), the committed RTL of 85f50d0 and the scripts of this commit. The
+outline is 387.072 x 184.68 um with a 54.54 um strip at 55.9% of the top's
+own area. The stages up to the tree ran through ``make``; from global
+routing on they were run one by one with the same scripts and
+environment (``flow/stage.sh``), since the stamps of the earlier stages had
+been taken before the last edits to the top's settings, which act from
+the tree on.
+
+The tree balanced the partitions to the top's registers through one
+24.3 ps and one 17.4 ps delay cell ahead of the trunk, and two rounds of
+gate balancing added 105 and 68 delay cells. At the slow corner with
+placement parasitics the core_clk sinks lie at 222.7 to 563.5 ps (the
+minimum being the partitions' pins) and hclk at 111.5 to 113.4 ps. Setup
+repair (two passes) and hold repair (1,144 buffers) left:
+
+.. list-table:: Top after the tree, placement parasitics
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS, slow (ps) / failing
+     - Hold WNS, fast (ps) / failing
+   * - core_clk
+     - -121.7 / 372
+     - -26.4 / 200
+   * - hclk
+     - +649 / 0
+     - +10.1 / 0
+   * - p*_tx_fclk (each port)
+     - +874 / 0
+     - -127.3 / 144
+
+The forwarded-clock figures are those of the flow's session with both
+corners loaded (see above). The run gave 66,214 cells (10,263 um2), of
+which 27.1% LVT, 65.5% RVT and 7.4% SLVT.
+
+Where the top's logic lies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell area of the placed top, summed in 10 um columns by the first
+name of each cell's hierarchy, shows the packer's cells at x = 240 to
+350 um, east of the centre, and not at the centre between the landing
+pairs of ports 3 and 4 (x = 173 to 238 um) as the plan has it. The route
+counter sits at the centre beside the ingress pins (x = 150 to 245 um), the
+offset controller at the west end and each port's send and control
+stages over their partitions. Global routing's guides crossing a vertical
+cut were counted at x = 100, 150, 181, 205, 230, 260 and 300 um: 995,
+1,175, 1,408, 1,752, 1,606, 1,387 and 1,036 nets. At x = 230 um, through the
+low macro of port 4, the strip has M2 and M4 only above and below the
+pair. The ingress data (row1_tdata) and the packer's lanes back west both
+cross there, which is where the overflow stood.
+
+A region for the packer's 3,755 cells between the landing pairs of ports
+2 and 5 (x = 144.4 to 266.8 um) was tried once. Global placement kept the
+other cells out of it (3,635 filler instances in the top-level region),
+and detailed placement then failed (DPL-0036), so the region was dropped.
+
+Global routing without a reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the tree-stage database of the earlier top, with the congestion
+allowed and 20 rounds, the layer adjustments decided whether the overflow
+cleared:
+
+.. list-table:: Global routing after the tree, 20 rounds
+   :header-rows: 1
+
+   * - Adjustments
+     - Overflow left
+     - Time
+   * - none below M8
+     - 0 (cleared in the 15th round)
+     - 815 s
+   * - M2 0.10, M3 0.05
+     - 509 (10 horizontal gcells)
+     - 1,211 s
+
+The top's hook now keeps every track below M8 (M8 stays at no capacity),
+and the stage's own 50 rounds, with the clock nets' non-default rules in
+place, cleared the overflow in 15 on the earlier top and in 29 on the top
+of the signed-off partition (29 minutes):
+
+.. code-block:: text
+
+   M2    557966   267904   48.01%   0 / 0 / 0
+   M3    803841   376832   46.88%   0 / 0 / 0
+   M4    623832   261093   41.85%   0 / 0 / 0
+   M5    659901   129323   19.60%   0 / 0 / 0
+   M6    507144   212794   41.96%   0 / 0 / 0
+   M7   1024917    27170    2.65%   0 / 0 / 0
+   Total 4177601 1275116   30.52%   0 / 0 / 0
+
+Repair at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair at global routing found 5,423 failing endpoints (4,302 once the
+forwarded-clock data ports were left out) and had not finished its first
+round after 23 and 12 minutes. A stack sample showed why: each hold
+buffer (``RepairHold::makeHoldDelay``) updated its parasitics through
+incremental global routing (``GlobalRouter::updateDirtyRoutes``), and
+each update ran FastRoute over the whole grid (``getOverflow2D``). The
+top's settings now leave hold repair out at global routing, and hold is
+read again after routing. Setup repair (two passes) and design repair
+there take minutes. The input-port buffering that the partition's run
+added stopped on the top (ODB-0370), since it tried to take the
+partitions' ``link_rst_n`` pins off their port nets; a fixed instance now
+stays on the port's net. On the signed-off partition's views, design
+repair at global routing then stopped on ``u_port7/ctrl_rx_ready``
+(RSZ-3006), since the tree stage had fixed the partitions themselves along
+with the link output nets. The top's global-route hook now frees the
+partitions for the length of each repair call, and the link output nets
+stay fixed.
+
+The forwarded-clock window through the partition's view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one corner loaded, as sign-off reads it, the window at ``p3``'s pins
+on the global-route database came out at -10.7 ps (setup) and -13.3 ps
+(hold) at the slow corner and +1.0 / -0.1 ps at the fast one, against
++4.1 / +1.9 ps and +10.6 / +9.9 ps in the partition's own sign-off run.
+The path report gives the cause:
+
+.. code-block:: text
+
+   setup   data   u_port3/tx_clk -> tx_data[1]    299.38   (late, x 1.05)
+           clock  u_port3/tx_clk -> tx_fclk       269.72   (early, x 0.95)
+   hold    data   u_port3/tx_clk -> tx_data[135]  265.90   (early, x 0.95)
+           clock  u_port3/tx_clk -> tx_fclk       298.11   (late, x 1.05)
+
+The view's arcs run from the partition's tx_clk pin through its whole
+tx_clk tree, and the top's 5% derate applies to each arc whole. Inside the
+partition the tree up to the leaf that drives both the launch flops and
+the forwarded-clock cells is common to both paths, and clock reconvergence
+pessimism removal takes the derate off it; in the view it is counted
+twice, about 14 ps on each side of the window. The top's nets from the
+partition pins to the ports are fixed and a few microns long, so the top
+has nothing to repair here. A lower derate on the partition instances
+would also take it off the core-side arcs, whose clock paths do diverge
+at the partition's pin, so none was set.
+
 Not run or not checked
 ----------------------
 

@@ -33,9 +33,9 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 Partition figures come from the flow of the commit that adds
 `-nordff` to its synthesis (the scripts of `e9a76aa` otherwise) and
 `signoff run signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from those scripts, with the
-differences that its record lists, run on the placed top of the RTL of
-`85f50d0` (`runs/top_route.rst`); flat timing is in `runs/flat_timing.rst`. RTL and bench
+(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from the scripts of the same
+commit run on the RTL of `85f50d0` with the signed-off partition's views
+(`runs/top_route.rst`, section "Top on the signed-off partition"); flat timing is in `runs/flat_timing.rst`. RTL and bench
 figures are from `85f50d0` onwards, the RTL being unchanged.
 
 | Target (the specification's) | Limit | Measured | Run | State |
@@ -54,11 +54,13 @@ figures are from `85f50d0` onwards, the RTL being unchanged.
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
 | Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
 | Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
-| Top insertion, core_clk, every sink | at most 595 ps | 207 to 542 ps at SS (placement parasitics) | top clock tree | met, estimate |
-| Top after the tree, core_clk setup / hold | 0 | -167 ps (396 endpoints) / -35 ps (154) | top clock tree, flow report | open |
-| Top routability | no overflow | 6,359 after two iterations, in the strip over ports 3 and 4 | top global route | open |
+| Top insertion, core_clk, every sink | at most 595 ps | 222.7 to 563.5 ps at SS (placement parasitics) | top clock tree | met, estimate |
+| Top after the tree, core_clk setup / hold | 0 | -121.7 ps (372 endpoints) / -26.4 ps (200) | top clock tree, flow report | open |
+| Top routability | no overflow | 0 after 29 rounds of global routing, no layer reserve below M8 | top global route | met |
+| Top at global route, core_clk setup / hold | 0 | -127.1 ps (165) / -63.1 ps (1,125) | top global route, flow report | open |
+| TX window at the top's pins, through the partition's view, SS | ±30 ps | setup -10.7 ps, hold -13.3 ps (global route, one corner loaded) | own sta session | open |
 | Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` | open |
-| Whole design | about 202,000 placed cells | about 248,000 (8 x 22,712 routed + 66,704 after the top's tree) | flow | estimate |
+| Whole design | about 202,000 placed cells | about 246,000 (8 x 22,512 routed + 66,214 after the top's tree) | flow | estimate |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS; permuter not run past its early checks | `runs/signoff.csv` | link_port met, permuter open |
 
@@ -90,11 +92,19 @@ Open:
 - Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
   partition's `port_control` already holds; `+test=protocol +rule=3` fails
   with one error and is not in the listed runs.
-- The top: global routing overflows (6,359 after two iterations, 93% of it
-  in two 24 um columns over the landing pairs of ports 3 and 4); detailed
-  routing, GDS, views, the full sign-off run and the own checks on routed
-  data wait for it. Setup after the tree is limited by the write ports'
-  ready inputs (`wr*_ready`, -167 ps) and hold by 154 endpoints.
+- The top: global routing is clean (no overflow) on the signed-off
+  partition's views; detailed routing, GDS, the full sign-off run and the
+  own checks on routed data are the next steps (`runs/top_route.rst`,
+  section "Top on the signed-off partition"). Setup after the tree is
+  limited by the write ports' ready inputs and the landing write
+  addresses (-127 ps at global route), hold at global route by 1,125
+  endpoints (-63 ps), since hold repair is left out there. The packer's
+  cells were placed east of the centre, not between the centre's landing
+  pairs as planned.
+- The TX window at the top's pins, read through the partition's timing
+  view, misses by 10.7 ps (setup) and 13.3 ps (hold) at SS, because the
+  top's 5% derate falls on the partition's whole tx_clk tree, which the
+  partition's own run takes off as common path (+4.1 / +1.9 ps there).
 - Flat timing was run with the top at its tree stage (placement parasitics)
   against the partition's routed extraction; the top was balanced to the
   partition's earlier views, and flat hold misses at both corners follow.
