@@ -497,21 +497,21 @@ about 2:1 and partitions that abut in a row along the south edge.
      - Partition
      - Top
    * - cells after the scan swap
-     - 3,238 um2
+     - 3,201 um2
      - 9,559 um2 (first synthesis)
    * - macros
      - 562 um2 (2 x 8.36 x 33.6 um)
      - 3,745 um2 (16 x 8.36 x 28.0 um)
    * - area needed at the target utilization
-     - 6,130 um2 at 62%
+     - 6,068 um2 at 62%
      - 23,757 um2 at 56%
 
 The total of about 74,900 um2 at 2:1 gives a width of 387 um, so each
 partition is one eighth of it, 112 x 0.432 = 48.384 um wide. The pitch of
 0.432 um is a multiple of both the placement site (0.054 um) and the M5 track
 pitch (0.048 um), so every copy lands on the same tracks. The partition's
-height follows from its area at 62%: its core is 47.304 x 129.60 um and its
-die 48.384 x 130.68 um. The top's strip above the partitions takes the rest
+height follows from its area at 62%: its core is 47.304 x 128.52 um and its
+die 48.384 x 129.60 um. The top's strip above the partitions takes the rest
 of the top's area. The flow recomputes the strip from the current synthesis
 (``flow/outline.tcl``), and it is never lower than 31.32 um, which holds the
 28 um landing macros with their halo.

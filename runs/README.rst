@@ -216,7 +216,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - 66,214, 10,263 um2
    * - top on the signed-off partition, global route
-     - this commit
+     - 75a8f90
      - permuter
      - global route
      - core -127.1 / -5,387 (165)
