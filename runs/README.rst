@@ -224,5 +224,14 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route, 29 rounds)
      - not run
      - not read
+   * - top on the signed-off partition, detailed route
+     - 75a8f90
+     - permuter
+     - detailed route, first pass at 90%, stopped
+     - not read
+     - not read
+     - 0 (global route)
+     - 54,747 at 90% of the first pass
+     - not read
 
 Records of the runs that decided something are in this folder.

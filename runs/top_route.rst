@@ -711,17 +711,41 @@ has nothing to repair here. A lower derate on the partition instances
 would also take it off the core-side arcs, whose clock paths do diverge
 at the partition's pin, so none was set.
 
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing of the global-route database started with 14 threads and
+the stage's 64 iterations at most. Pin access took five minutes. The
+first pass reached 30% of the die after 7 minutes with 19,126 violations,
+70% after 27 minutes with 40,498, 80% after 53 minutes with 54,747 and 90%
+after 58 minutes; the last tenth was still running after 76 minutes, when
+the run was stopped with the session. Its database was not written,
+so no violation report by type exists. The partition, with 22,512 cells,
+took 60 minutes for all of its detailed routing with 6 threads; the top
+carries 73,528 nets in a strip of about 21,000 um2, and with no layer
+reserve global routing left M2 at 48% and M3 at 47% on average, more in
+the centre columns. Whether later passes converge, and how long they
+take, is not known. A layer reserve (even 0.1 on M2) kept global routing
+from closing in 20 rounds, so the next attempt must lower the demand in
+the centre columns rather than the reserve: place the packer between the
+centre's landing pairs, as the plan has it, by a means that detailed
+placement accepts, or widen the strip over ports 3 and 4.
+
 Not run or not checked
 ----------------------
 
-These runs used the stage scripts of commit e9a76aa except the generic
-global-route script, which here ran without the port-buffer step and the
-slew and capacitance margins that the partition's run added later, and with
-two congestion iterations and the congestion allowed. The views the top was balanced to are those of the partition's
-first routed database (74e6009); the partition has since been routed again
-with new launch flops and leaf buffers, and flat timing shows the top and
-the partitions out of step. The global-route stage's own repair had not
-passed its first iteration of repair_design after twenty minutes on the
-overflowed routing and was stopped. Detailed routing, the final stages, the
-top's GDS, its views and its full sign-off run have not been run. Shift-mode
-timing of the top was not read after the tree.
+The top on the signed-off partition has no routed database, no GDS, no
+views and no full sign-off run. Only the checks of ``signoff run
+signoff/permuter.toml --only lock,design,bench,coverage,mutants,rtl,equiv``
+ran on it (lock, design, bench with 31 items, coverage and mutants passed;
+rtl and equiv need the final database and could not run). Shift-mode
+timing of the top was not read after the tree, hold was not repaired
+after the tree's stage, and flat timing and the own checks were not run
+on this top.
+
+The earlier runs above used the stage scripts of commit e9a76aa except the
+generic global-route script, which there ran without the port-buffer step
+and the slew and capacitance margins that the partition's run added later,
+and with two congestion iterations and the congestion allowed. The views
+that earlier top was balanced to are those of the partition's first routed
+database (74e6009).

@@ -9,18 +9,19 @@ copies of the hardened partition `link_port`, one per die-to-die link, and
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/images/permuter_cts.png" width="520" alt="top level after its clock tree">
+<img src="doc/images/permuter_global_route.png" width="520" alt="top level at global routing">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The top after its clock tree (eight partitions along the south edge, the landing-buffer
+The top at global routing (eight partitions along the south edge, the landing-buffer
 pairs in the strip above each partition's receive half) and the placed
 partition (send-buffer macros on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
 `link_port` is routed, filled and streamed to GDS, with its views written
 from the routed database, and its full `signoff run` ends SIGNOFF PASS
-(27 checks pass, none pending). The top is being taken through routing on
-those views (see below for how far it got).
+(27 checks pass, none pending). The top passes global routing on those
+views with no overflow; its detailed routing did not finish, so it has no
+GDS and no full sign-off run yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
@@ -93,9 +94,12 @@ Open:
   partition's `port_control` already holds; `+test=protocol +rule=3` fails
   with one error and is not in the listed runs.
 - The top: global routing is clean (no overflow) on the signed-off
-  partition's views; detailed routing, GDS, the full sign-off run and the
-  own checks on routed data are the next steps (`runs/top_route.rst`,
-  section "Top on the signed-off partition"). Setup after the tree is
+  partition's views, but detailed routing had not finished its first pass
+  after 76 minutes with 14 threads (54,747 violations at 90% of it) and
+  was stopped, most likely because global routing without a layer
+  reserve leaves the centre columns nearly full. GDS, views, the full sign-off run and the own checks on routed
+  data wait for it (`runs/top_route.rst`, section "Top on the signed-off
+  partition"). The next attempt lowers the demand at the centre. Setup after the tree is
   limited by the write ports' ready inputs and the landing write
   addresses (-127 ps at global route), hold at global route by 1,125
   endpoints (-63 ps), since hold repair is left out there. The packer's
