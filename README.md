@@ -31,11 +31,11 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 
 ## Targets and results
 
-Partition figures come from the flow of the commit that adds
-`-nordff` to its synthesis (the scripts of `e9a76aa` otherwise) and
+Partition figures come from the flow of commit `685433c`, which adds
+`-nordff` to its synthesis (the stage scripts are those of `e9a76aa`), and
 `signoff run signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from the scripts of the same
-commit run on the RTL of `85f50d0` with the signed-off partition's views
+(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from the scripts of `75a8f90` run on the RTL of
+`85f50d0` with the signed-off partition's views
 (`runs/top_route.rst`, section "Top on the signed-off partition"); flat timing is in `runs/flat_timing.rst`. RTL and bench
 figures are from `85f50d0` onwards, the RTL being unchanged.
 
