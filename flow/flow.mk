@@ -10,7 +10,7 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts hold global_route route final abstract checks image
+flow_stages := cts hold global_route route eco fill final abstract checks image
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
@@ -61,7 +61,7 @@ $(link_port_build)/synth.v: $(link_port_build)/synth.inputs
 $(link_port_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(LINK_PORT_SDC) \
 	  $(wildcard constraints/link_port.*.sdc) flow/link_port/settings.tcl $(wildcard flow/link_port/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks))
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl)
 
 $(link_port_build)/floorplan.odb: $(link_port_build)/synth.v $(link_port_build)/floorplan.inputs
 	$(link_port_env) flow/stage.sh link_port floorplan flow/link_port/floorplan.tcl $<
@@ -143,7 +143,8 @@ $(permuter_build)/synth.v: $(permuter_build)/synth.inputs
 $(permuter_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(PERMUTER_SDC) \
 	  $(wildcard constraints/permuter.*.sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks))
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco%,$*),flow/scripts/fill.tcl) \
+	  $(if $(filter eco_shift,$*),flow/scripts/eco.tcl) $(if $(filter cts eco_shift,$*),flow/permuter/trunk.tcl)
 
 $(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs
 	$(permuter_env) flow/stage.sh permuter floorplan flow/permuter/floorplan.tcl $<
@@ -172,8 +173,17 @@ $(permuter_build)/global_route.odb: $(permuter_build)/cts.odb $(permuter_build)/
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
 	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
 
+# hold on the extracted routing, mended in place: shift mode first, where the
+# partitions' scan_clk pins also get their trunk, then the functional mode
+PERMUTER_SHIFT_SDC ?= constraints/permuter.common.sdc constraints/permuter.shift.sdc
+$(permuter_build)/eco_shift.odb: $(permuter_build)/route.odb $(permuter_build)/eco_shift.inputs
+	$(permuter_env) FLOW_SDC="$(PERMUTER_SHIFT_SDC)" flow/stage.sh permuter eco_shift flow/scripts/eco.tcl $<
+
+$(permuter_build)/eco.odb: $(permuter_build)/eco_shift.odb $(permuter_build)/eco.inputs
+	$(permuter_tree_env) flow/stage.sh permuter eco flow/scripts/eco.tcl $<
+
 permuter_final := $(addprefix $(permuter_build)/final.,odb def v spef)
-$(permuter_final) &: $(permuter_build)/route.odb $(permuter_build)/final.inputs
+$(permuter_final) &: $(permuter_build)/eco.odb $(permuter_build)/final.inputs
 	$(permuter_tree_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
 
 # the partitions' layout goes in whole
@@ -187,7 +197,7 @@ $(permuter_build)/%.png: $(permuter_build)/%.odb
 views-link_port: $(permuter_block_views) $(link_port_build)/link_port_typ.lib
 
 .PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
-.PHONY: cts-permuter global_route-permuter route-permuter final-permuter
+.PHONY: cts-permuter global_route-permuter route-permuter eco_shift-permuter eco-permuter final-permuter
 synth-permuter: $(permuter_build)/synth.v
 floorplan-permuter: $(permuter_build)/floorplan.odb
 pdn-permuter: $(permuter_build)/pdn.odb
@@ -196,6 +206,8 @@ place-permuter: $(permuter_build)/place.odb
 cts-permuter: $(permuter_build)/cts.odb
 global_route-permuter: $(permuter_build)/global_route.odb
 route-permuter: $(permuter_build)/route.odb
+eco_shift-permuter: $(permuter_build)/eco_shift.odb
+eco-permuter: $(permuter_build)/eco.odb
 final-permuter: $(permuter_final) $(permuter_build)/final.gds
 image-permuter: $(permuter_build)/place.png $(permuter_build)/final.png
 

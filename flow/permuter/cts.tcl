@@ -1,23 +1,8 @@
 # core_clk across the hierarchy: a partition's registers see its core_clk pin's
-# arrival plus the partition's own insertion, which its slow view gives as the
-# pin's clock-tree path; the top's registers hang on core_clk behind the mode mux
-proc partition_insertion {} {
-  set lib [lindex $::env(FLOW_BLOCK_LIBS_SLOW) 0]
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set start [string first {pin("core_clk")} $text]
-  set text [string range $text $start [string first {pin(} $text [expr {$start + 10}]]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion]} {
-    error "clock tree: no core_clk insertion in $lib"
-  }
-  return $insertion
-}
+# arrival plus the partition's own insertion; the top's registers hang on
+# core_clk behind the mode mux
+source $::env(FLOW_DIR)/permuter/trunk.tcl
 
-proc slow_ps {pin} {
-  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  return [expr {[dict get $arrival core_clk slow] * 1e12}]
-}
 
 proc partition_pins {} {
   set pins {}
@@ -56,95 +41,6 @@ foreach pin [partition_pins] {
   $iterm disconnect
 }
 
-# partition trunk: a root at the core_clk pin, a driver for each half of the
-# row and a leaf for each pair of partitions, so that every pin sees the same
-# three cells and about the same wire
-set trunk_driver BUFx12f_ASAP7_75t_L
-set trunk_leaf BUFx8_ASAP7_75t_L
-
-proc trunk_cell {name master net x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] core_clk_trunk_$name]
-  set output [odb::dbNet_create $block core_clk_trunk_${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-proc mean_x {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    set sum [expr {$sum + $x}]
-  }
-  return [expr {$sum / [llength $iterms] / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc build_trunk {} {
-  global partition_clock_pins trunk_driver trunk_leaf
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port [$block findBTerm core_clk]
-  set box [$port getBBox]
-  set keyed {}
-  foreach iterm $partition_clock_pins {
-    lassign [$iterm getAvgXY] ok x pin_y
-    lappend keyed [list $x $iterm]
-  }
-  set pins {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend pins [lindex $entry 1]
-  }
-  set pin_y [expr {$pin_y / double($dbu)}]
-  set top_y [expr {[$box yMin] / double($dbu) - 1.0}]
-  set root [trunk_cell root $trunk_driver [$port getNet] [expr {[$box xMin] / double($dbu)}] $top_y]
-  set half [expr {[llength $pins] / 2}]
-  foreach side {west east} from [list 0 $half] {
-    set group [lrange $pins $from [expr {$from + $half - 1}]]
-    set branch [trunk_cell $side $trunk_driver $root [mean_x $group] [expr {($pin_y + $top_y) / 2}]]
-    for {set pair 0} {$pair < [llength $group]} {incr pair 2} {
-      set two [lrange $group $pair [expr {$pair + 1}]]
-      set leaf [trunk_cell $side$pair $trunk_leaf $branch [mean_x $two] [expr {$pin_y + 0.5}]]
-      foreach iterm $two {
-        $iterm connect $leaf
-      }
-    }
-  }
-}
-
-# delay cells for balancing, in chains ahead of the pin that is early; one
-# cell's delay is measured, the chain sized from it and then corrected, since
-# each measurement is a full timing update; the placer legalizes them later
-set balance_cell BUFx2_ASAP7_75t_L
-set balance_tolerance 10.0
-set balance_count 0
-
-proc delay_ahead {pin cells} {
-  global balance_cell balance_count
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $balance_cell]
-  set iterm [$block findITerm $pin]
-  lassign [$iterm getAvgXY] ok x y
-  for {set cell 0} {$cell < $cells} {incr cell} {
-    set net [$iterm getNet]
-    set name core_clk_balance_$balance_count
-    incr balance_count
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
-
 proc arrivals {insertion} {
   estimate_parasitics -placement
   set found [dict create top [mean_clock_arrival core_clk slow]]
@@ -168,43 +64,6 @@ proc mean_partition {found} {
     set sum [expr {$sum + [dict get $found $pin]}]
   }
   return [expr {$sum / [llength [partition_pins]]}]
-}
-
-# registers below a clock net, through buffers and clock gates
-proc branch_sinks {net} {
-  set pending [list $net]
-  set sinks {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUFx* [$master getName]] || [string match ICG* [$master getName]]} {
-        set output [[$iterm getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[$master getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
-proc branch_mean {sinks} {
-  set sum 0.0
-  set counted 0
-  foreach iterm $sinks {
-    if {![catch {slow_ps [pin_name $iterm]} arrival]} {
-      set sum [expr {$sum + $arrival}]
-      incr counted
-    }
-  }
-  return [expr {$counted ? $sum / $counted : 0.0}]
 }
 
 # the tree builder balances the clock gates' branches against the ungated
@@ -241,7 +100,7 @@ proc balance_gates {} {
       set mean [branch_mean $sinks]
       if {$mean > 0.0 && $reference - $mean > $balance_tolerance} {
         set cells [expr {max(1, int(round(($reference - $mean) / $step)))}]
-        delay_ahead $pin $cells
+        delay_ahead core_clk $pin $cells
         incr added
         incr cells_added $cells
       }
@@ -260,9 +119,10 @@ proc balance_gates {} {
 proc level_after_tree {} {
   global balance_tolerance
   balance_gates
-  build_trunk
+  set port [[ord::get_db_block] findBTerm core_clk]
+  build_trunk core_clk $::partition_clock_pins [$port getNet] [lindex [port_xy core_clk] 0]
   set_propagated_clock [all_clocks]
-  set insertion [partition_insertion]
+  set insertion [partition_insertion core_clk]
   set found [arrivals $insertion]
   puts [format "clock tree: top registers at %.1f ps, partition registers %.1f to %.1f ps" \
     [dict get $found top] [tcl::mathfunc::min {*}[lrange [dict values $found] 1 end]] [latest_partition $found]]
@@ -276,7 +136,7 @@ proc level_after_tree {} {
       break
     }
     set cells [expr {$step > 0 ? max(1, int(round(abs($common) / $step))) : 1}]
-    delay_ahead [expr {$common > 0 ? $root : $mux}] $cells
+    delay_ahead core_clk [expr {$common > 0 ? $root : $mux}] $cells
     set found [arrivals $insertion]
     set moved [expr {abs(([dict get $found top] - [mean_partition $found]) - $common)}]
     set step [expr {max(1.0, $moved / $cells)}]
@@ -293,7 +153,7 @@ proc level_after_tree {} {
         continue
       }
       set cells [expr {max(1, int(round($early / $step)))}]
-      delay_ahead $pin $cells
+      delay_ahead core_clk $pin $cells
       dict incr added $pin $cells
       set changed 1
     }

@@ -19,30 +19,3 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 0.5 $tie
 }
 detailed_placement
-
-# The partitions stay fixed so that the link outputs keep their direct nets
-# to the ports, but repair must still buffer the nets into their inputs:
-# with them fixed, repair_design stopped on u_port7/ctrl_rx_ready (RSZ-3006).
-# The link output nets are fixed themselves.
-set ::partitions {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [[$inst getMaster] isBlock]} {
-    lappend ::partitions $inst
-  }
-}
-foreach command {repair_design repair_timing} {
-  rename $command ${command}_fixed
-  proc $command {args} [format {
-    foreach inst $::partitions {
-      $inst setDoNotTouch 0
-    }
-    set status [catch {%s_fixed {*}$args} message]
-    foreach inst $::partitions {
-      $inst setDoNotTouch 1
-    }
-    if {$status} {
-      error $message
-    }
-  } $command]
-}
-

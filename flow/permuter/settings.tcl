@@ -28,12 +28,12 @@ set hold_margin 10
 # short tree, since following core_clk would take it past its 350 ps cap
 set tree_clocks {core_clk}
 
-# repair after the tree and at global route: the stages read the functional
+# repair after the tree, at global route and on the routed database: the stages read the functional
 # constraints alone, since the combined pass with scan_clk on the same tree
 # made hold repair stall over 11,000 endpoints; one unbounded setup pass ran
 # past 12 minutes, so setup repair is held to two passes; hold repair that
 # reaches its buffer budget leaves the rest to the reports
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route}} {
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route eco_shift eco}} {
   rename repair_timing repair_timing_full
   proc repair_timing {args} {
     # With both corners in one session the forwarded clocks take the fast
@@ -54,5 +54,33 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route}}
       puts "repair_timing: $message"
     }
     unset_path_exceptions -to $window
+  }
+}
+
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {global_route eco_shift eco}} {
+  # The partitions stay fixed so that the link outputs keep their direct nets
+  # to the ports, but repair must still buffer the nets into their inputs:
+  # with them fixed, repair_design stopped on u_port7/ctrl_rx_ready (RSZ-3006).
+  # The link output nets are fixed themselves.
+  set ::partitions {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isBlock]} {
+      lappend ::partitions $inst
+    }
+  }
+  foreach command {repair_design repair_timing} {
+    rename $command ${command}_fixed
+    proc $command {args} [format {
+      foreach inst $::partitions {
+        $inst setDoNotTouch 0
+      }
+      set status [catch {%s_fixed {*}$args} message]
+      foreach inst $::partitions {
+        $inst setDoNotTouch 1
+      }
+      if {$status} {
+        error $message
+      }
+    } $command]
   }
 }
