@@ -58,8 +58,8 @@ it. Bench runs are named by their plusargs.
        cycles. The workload alternates row pairs between two disjoint sets of
        four chiplets; back-to-back rows to one port run at 281.6 core cycles
        per row.
-     - ``test=workload`` (row_pair_cycles), back-to-back rows in
-       ``test=stress``
+     - ``test=workload`` (row_pair_cycles), back-to-back rows and lanes
+       paused mid-row in ``test=stress``
    * - A row with both experts on one remote chiplet took two write-port
        transfers for each link flit.
      - link rate

@@ -662,20 +662,27 @@ module permuter_tb;
   bit row_length_error [MAX_BATCHES];
   int short_row_token;
   int beats_taken;
+  int pause_beat;
+  int pause_cycles;
 
-  // called at a falling edge: now and then valid stays low for a few cycles
+  // called at a falling edge: valid stays low for the given cycles
+  task automatic pause(int stream, int cycles);
+    if (stream < 0) begin
+      route_tvalid = 1'b0;
+    end else if (stream == 0) begin
+      row0_tvalid = 1'b0;
+    end else begin
+      row1_tvalid = 1'b0;
+    end
+    repeat (cycles) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // now and then valid stays low for a few cycles
   task automatic gap(int stream);
     if (stream_gaps && $urandom_range(7) == 0) begin
-      if (stream < 0) begin
-        route_tvalid = 1'b0;
-      end else if (stream == 0) begin
-        row0_tvalid = 1'b0;
-      end else begin
-        row1_tvalid = 1'b0;
-      end
-      repeat ($urandom_range(3, 1)) begin
-        @(negedge core_clk);
-      end
+      pause(stream, $urandom_range(3, 1));
     end
   endtask
 
@@ -719,6 +726,9 @@ module permuter_tb;
         user = (beat == 0) ? {token_b[b][t], token_a[b][t]} : 16'($urandom);
         @(negedge core_clk);
         gap(lane);
+        if (pause_cycles > 0 && (beat == pause_beat || beat == pause_beat + 8)) begin
+          pause(lane, pause_cycles);
+        end
         if (lane == 0) begin
           row0_tvalid = 1'b1;
           row0_tdata = data;
@@ -1154,6 +1164,19 @@ module permuter_tb;
     for (int t = 0; t < 2 * PORTS; t++) begin
       chiplet = chiplet_of(order[(t / 2 + 4 * (t % 2)) % PORTS]);
       plan_token(b, expert_id(chiplet, $urandom_range(EXPERTS - 2)), expert_id(chiplet, EXPERTS - 1));
+    end
+    plan_finish(b);
+  endfunction
+
+  // four tokens whose copies reach every port once
+  function automatic void plan_cover(int b);
+    int order [PORTS];
+    plan_clear(b);
+    plan_background(b, 1, 2);
+    shuffle_ports(order);
+    /* verilator unroll_disable */
+    for (int t = 0; t < PORTS / 2; t++) begin
+      plan_token(b, random_expert(chiplet_of(order[2 * t])), random_expert(chiplet_of(order[2 * t + 1])));
     end
     plan_finish(b);
   endfunction
@@ -2153,7 +2176,7 @@ module permuter_tb;
     run_batch(b, EXPECT_CLEAN, 1);
   endtask
 
-  // the lane held by one port, slots in list order, a write port stalled over a batch boundary
+  // the lane held by one port, slots in list order, a write port stalled over a batch boundary, lanes paused mid-row
   task automatic test_stress();
     int b;
     int q;
@@ -2188,10 +2211,14 @@ module permuter_tb;
       fail($sformatf("back-to-back rows to one port take %0.1f core cycles each, expected about 281.6", per_row));
     end
 
-    // write port stalled until the next batch's counts are in
+    // write port stalled until the next batch's counts are in. Both lanes also pause twice in the second half of
+    // every row, a frame apart, for longer than the links take to send every complete frame, so each send buffer
+    // runs empty past half a row at an even and at an odd frame count.
     b = 1;
-    plan_random(b, 4, 1, 3);
+    plan_cover(b);
     plan_dual(b + 1);
+    pause_beat = 8 * (16 + $urandom_range(13)) + $urandom_range(7);
+    pause_cycles = 150;
     q = port_with_rows_from(b);
     if (q < 0) begin
       q = 0;
@@ -2212,6 +2239,7 @@ module permuter_tb;
         stall[q] = 0;
       end
     join
+    pause_cycles = 0;
     b = 2;
     run_batch(b, EXPECT_CLEAN, 1);
 
@@ -2666,6 +2694,8 @@ module permuter_tb;
       frames_landed[b] = 0;
     end
     short_row_token = -1;
+    pause_beat = -1;
+    pause_cycles = 0;
     clocks_held = 0;
     offered = '0;
     stall = '0;
