@@ -143,8 +143,8 @@ $(permuter_build)/synth.v: $(permuter_build)/synth.inputs
 $(permuter_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(PERMUTER_SDC) \
 	  $(wildcard constraints/permuter.*.sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco%,$*),flow/scripts/fill.tcl) \
-	  $(if $(filter eco_shift,$*),flow/scripts/eco.tcl) $(if $(filter cts eco_shift,$*),flow/permuter/trunk.tcl)
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl) \
+	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl)
 
 $(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs
 	$(permuter_env) flow/stage.sh permuter floorplan flow/permuter/floorplan.tcl $<
@@ -170,20 +170,27 @@ $(permuter_build)/global_route.odb: $(permuter_build)/cts.odb $(permuter_build)/
 	$(permuter_tree_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
 	$(call flow_overflow,permuter)
 
+
+# hold in each mode on the global routes, shift first, where the partitions'
+# scan_clk pins also get their trunk; not yet ahead of routing, since the
+# incremental global route after the shift stage's 2,316 buffers ran past
+# 25 minutes
+PERMUTER_SHIFT_SDC ?= constraints/permuter.common.sdc constraints/permuter.shift.sdc
+$(permuter_build)/hold_shift.odb: $(permuter_build)/global_route.odb $(permuter_build)/hold_shift.inputs
+	$(permuter_env) FLOW_SDC="$(PERMUTER_SHIFT_SDC)" flow/stage.sh permuter hold_shift flow/scripts/eco.tcl $<
+
+$(permuter_build)/hold_func.odb: $(permuter_build)/hold_shift.odb $(permuter_build)/hold_func.inputs
+	$(permuter_tree_env) flow/stage.sh permuter hold_func flow/scripts/eco.tcl $<
+
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
 	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
 
-# hold on the extracted routing, mended in place: shift mode first, where the
-# partitions' scan_clk pins also get their trunk, then the functional mode
-PERMUTER_SHIFT_SDC ?= constraints/permuter.common.sdc constraints/permuter.shift.sdc
-$(permuter_build)/eco_shift.odb: $(permuter_build)/route.odb $(permuter_build)/eco_shift.inputs
-	$(permuter_env) FLOW_SDC="$(PERMUTER_SHIFT_SDC)" flow/stage.sh permuter eco_shift flow/scripts/eco.tcl $<
-
-$(permuter_build)/eco.odb: $(permuter_build)/eco_shift.odb $(permuter_build)/eco.inputs
+# hold on the extracted routing, mended in place
+$(permuter_build)/eco.odb: $(permuter_build)/route.odb $(permuter_build)/eco.inputs
 	$(permuter_tree_env) flow/stage.sh permuter eco flow/scripts/eco.tcl $<
 
 permuter_final := $(addprefix $(permuter_build)/final.,odb def v spef)
-$(permuter_final) &: $(permuter_build)/eco.odb $(permuter_build)/final.inputs
+$(permuter_final) &: $(permuter_build)/route.odb $(permuter_build)/final.inputs
 	$(permuter_tree_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
 
 # the partitions' layout goes in whole
@@ -197,7 +204,7 @@ $(permuter_build)/%.png: $(permuter_build)/%.odb
 views-link_port: $(permuter_block_views) $(link_port_build)/link_port_typ.lib
 
 .PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
-.PHONY: cts-permuter global_route-permuter route-permuter eco_shift-permuter eco-permuter final-permuter
+.PHONY: cts-permuter global_route-permuter hold_shift-permuter hold_func-permuter route-permuter eco-permuter final-permuter
 synth-permuter: $(permuter_build)/synth.v
 floorplan-permuter: $(permuter_build)/floorplan.odb
 pdn-permuter: $(permuter_build)/pdn.odb
@@ -206,7 +213,8 @@ place-permuter: $(permuter_build)/place.odb
 cts-permuter: $(permuter_build)/cts.odb
 global_route-permuter: $(permuter_build)/global_route.odb
 route-permuter: $(permuter_build)/route.odb
-eco_shift-permuter: $(permuter_build)/eco_shift.odb
+hold_shift-permuter: $(permuter_build)/hold_shift.odb
+hold_func-permuter: $(permuter_build)/hold_func.odb
 eco-permuter: $(permuter_build)/eco.odb
 final-permuter: $(permuter_final) $(permuter_build)/final.gds
 image-permuter: $(permuter_build)/place.png $(permuter_build)/final.png

@@ -113,8 +113,3 @@ for {set round 0} {$round < 3 && $core - $bus > $balance_tolerance} {incr round}
   puts [format "scan trunk: %d delay cells ahead of %s, core registers at %.1f ps, bus registers at %.1f ps" \
     $cells $bus_pin $core $bus]
 }
-
-# the rest of the stage reads the extraction again
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}

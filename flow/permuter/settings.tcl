@@ -2,6 +2,13 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Detailed routing of this floorplan does not converge: the first pass took
+# 69 minutes with 10 threads and left 80,091 violations, two thirds of them on
+# M2 and M3, and the next pass ran at the same pace. The stage stops after
+# two passes so that the rest of the flow and the sign-off can run on the
+# routed database, and its violations are reported.
+set route_iterations 2
+
 # placement headroom over the densest feasible spread
 set density_margin 0.10
 
@@ -33,7 +40,7 @@ set tree_clocks {core_clk}
 # made hold repair stall over 11,000 endpoints; one unbounded setup pass ran
 # past 12 minutes, so setup repair is held to two passes; hold repair that
 # reaches its buffer budget leaves the rest to the reports
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route eco_shift eco}} {
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route hold_shift hold_func eco}} {
   rename repair_timing repair_timing_full
   proc repair_timing {args} {
     # With both corners in one session the forwarded clocks take the fast
@@ -47,8 +54,8 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route e
     } elseif {$::env(FLOW_STAGE) eq "global_route"} {
       # Each hold buffer here routes the whole die again to update its
       # parasitics, and the first round over 4,302 endpoints had not ended
-      # after 12 minutes. Hold is repaired after the tree and read again on
-      # the routed database.
+      # after 12 minutes. The hold stages that follow repair it on placement
+      # estimates.
       puts "repair_timing: hold repair left out at global route"
     } elseif {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
       puts "repair_timing: $message"
@@ -57,7 +64,7 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route e
   }
 }
 
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {global_route eco_shift eco}} {
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {global_route hold_shift hold_func eco}} {
   # The partitions stay fixed so that the link outputs keep their direct nets
   # to the ports, but repair must still buffer the nets into their inputs:
   # with them fixed, repair_design stopped on u_port7/ctrl_rx_ready (RSZ-3006).

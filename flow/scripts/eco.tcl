@@ -1,21 +1,37 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/dont_use.tcl
 set reports $::env(FLOW_REPORTS)
+set stage $::env(FLOW_STAGE)
 set build [file dirname $::env(FLOW_OUTPUT)]
 if {![info exists hold_margin]} {
   set hold_margin 5
 }
-
-# extracted parasitics, as the final stage reads them
-remove_fillers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build/$::env(FLOW_STAGE).spef
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
+if {![info exists route_iterations]} {
+  set route_iterations 64
 }
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$::env(FLOW_STAGE).before.txt
+
+# hold repair in the mode that the make rule names, on the global routes or,
+# once routed, on the extraction
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  remove_fillers
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/$stage.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$stage.before.txt
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
@@ -24,13 +40,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The router marks each net that repair touches, and routes only those at the
-# end. Repair reads the extraction and estimates nothing itself: with routes
-# estimated, every hold buffer rerouted the whole die at the top.
+# The router marks each net that the stage touches, and routes only those at
+# the end. Repair estimates nothing from routes: with global routes estimated,
+# every hold buffer rerouted the whole die at the top. Before detailed routing
+# it reads placement estimates, after it the extraction.
 global_route -start_incremental
-set hook $::env(FLOW_DIR)/$level/$::env(FLOW_STAGE).tcl
+set hook $::env(FLOW_DIR)/$level/$stage.tcl
 if {[file exists $hook]} {
   source $hook
+}
+if {$routed} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -68,9 +92,15 @@ foreach inst [$block getInsts] {
 puts "eco: $changed cells new, resized or moved"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/$::env(FLOW_STAGE).drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/$::env(FLOW_STAGE).antennas.txt
-
-source $::env(FLOW_DIR)/scripts/fill.tcl
+if {$routed} {
+  detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $reports/$stage.antennas.txt
+  source $::env(FLOW_DIR)/scripts/fill.tcl
+} else {
+  estimate_parasitics -global_routing
+  report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$stage.after.txt
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
 
 write_db $::env(FLOW_OUTPUT)
