@@ -226,6 +226,9 @@ core registers insert wait states while the value is fetched from
      - 25:0 remote frames released at the write ports in this batch
 
 STATUS bits 9 to 14 are cleared when the next batch starts counting.
+LOCAL_OFFSET, EXPERT_BASE and EXPERT_TOTAL are undefined after an exchange
+that a batch error cuts short, and hold the next completed exchange's values
+once it ends.
 Registers of index e at or above ``E`` are not listed, and reading them gets
 an ERROR.
 
