@@ -731,6 +731,99 @@ the centre columns rather than the reserve: place the packer between the
 centre's landing pairs, as the plan has it, by a means that detailed
 placement accepts, or widen the strip over ports 3 and 4.
 
+Detailed routing and hold ahead of it
+-------------------------------------
+
+The detailed router ran again on the same global-route database, now with
+10 threads and no other change, until its first pass ended. It took 69
+minutes (pin access included) and left 80,091 violations, two thirds of
+them on M2 and M3, mostly shorts and end-of-line keep-outs:
+
+.. code-block:: text
+
+   Viol/Layer     M1     M2    V2     M3    V3     M4    V4    M5   V5   M6  V6  M7
+   CutSpcTbl       0      0     0      0  1687      0  1228     0  178    0  41   0
+   EOL             0   3141     0   1768     0   1319     0   193    0   54   0   4
+   Metal Spacing  29   2296     0   4075     0   2553     0   454    0  164   0   8
+   Recheck        15   4563     0   3069     0   1080     0   510    0  199   0  40
+   Short           0  11219   709   4849    96   4745   120   635   31  709   7  15
+   eolKeepOut      0  13756     0   5804     0   7326     0  1104    0  285   0  12
+
+The second pass had reached 20% after 9 minutes, the pace of the first, and
+was stopped. At that rate the router's 64 passes cannot end within a
+working session, and the stage writes its database only at the end. The
+top's settings therefore stop detailed routing after two passes, so that
+extraction, GDS and sign-off run on a routed if unclean database, and the
+router's violations are reported. The cause is the demand at the centre
+columns described above; it is the next thing to lower.
+
+Shift-mode hold at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift-mode paths of the global-route database were read with one
+corner loaded. Every link input failed hold by up to 751 ps at the fast
+corner (``p7_rx_data[61]`` into ``u_port7``): the partitions' ``scan_clk``
+pins hung on the port's net, 390 um of unbuffered wire with a slew of
+2.95 ns at ``u_port7``, since the tree stage reads the functional
+constraints alone, where ``scan_clk`` is held idle. In shift mode both
+ends of these paths are clocked from ``scan_clk``, the top's registers
+through the core mode mux and its tree. A second miss came out once that
+was mended: the bus registers, on hclk's short tree, clocked about 450 ps
+ahead of the core registers in shift mode, and every crossing between the
+two failed hold (``u_bridge.u_ack_sync`` by 454 ps).
+
+The stage ``hold_shift`` (``flow/scripts/eco.tcl`` with the hook
+``flow/permuter/hold_shift.tcl``) builds a trunk for the ``scan_clk`` pins
+in the shape of core_clk's (a feed at the pin, a root, a driver for each
+half of the row, a leaf for each pair) and balances it against the
+registers under the core mux, and puts a delay chain on the bus mux's scan
+input. On the global-route database, with placement estimates at the slow
+corner:
+
+.. list-table:: Shift mode, scan_clk arrival at the slow corner (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Before
+     - After
+   * - top, under the core mux
+     - 621.8
+     - 621.8
+   * - partitions (pin arrival plus the view's 300.7 ps insertion)
+     - about 1,300 at the far end
+     - 611.9 to 621.4 (2 delay cells ahead of the trunk's root)
+   * - top, under the bus mux
+     - about 170
+     - 619.4 (24 delay cells)
+
+Hold repair in shift mode then found 1,715 failing endpoints, the worst at
+-74.5 ps, and left -23.7 ps after 2,316 buffers. The incremental global
+route that must follow (``global_route -end_incremental``) was still
+maze-routing the dirty nets after 25 minutes on one thread, so the hold
+stages were left out of the chain to detailed routing for now (they stand
+in ``flow/flow.mk`` as ``hold_shift-permuter`` and ``hold_func-permuter``)
+and the routed top below has neither the trunk nor the repair.
+
+What limits setup after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 165 failing core_clk endpoints at global routing, 143 start at a
+``wr*_ready`` input, whose 500 ps budget counts from the registers' mean
+arrival (529.5 ps at the slow corner). Their ends are mostly the landing
+write-port address registers (90 of ``u_landing*.wr_addr``), the landing
+macros' read pins (37) and the head registers (9). The other 22 start at
+the reset synchronizers, the partitions' ``ctrl_rx_tag`` outputs,
+``row1_tvalid`` and the landing buffers' empty flags, the worst at
+-102.6 ps (``g_port_reset[7]`` to ``g_monitor[7].idle``). The RTL already takes ``wr_ready`` only to pick between
+two addresses prepared from registers, and the logic after the pin is six
+gates (316 ps on ``wr5_ready``). The ends of these paths are clocked early
+instead: the landing macros' read clocks sit on tree leaves at 391 to
+485 ps and the address registers at about 440 ps, 45 to 140 ps ahead of the
+mean, while registers behind clock gates arrive later than the ungated
+ones. The macros' read data has over 500 ps to spare, so moving each read
+clock later, as the write clocks were moved earlier, and bringing the
+ungated leaves up to the gated branches, are the next changes to the tree.
+
 Not run or not checked
 ----------------------
 

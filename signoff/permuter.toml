@@ -1,5 +1,7 @@
 include = "signoff/permuter.limits.toml"
 design = "design.json"
+# the top holds eight partitions flat in its layout, about 250,000 cells
+patience = 3
 
 [files]
 synth = "build/flow/permuter/synth.v"

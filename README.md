@@ -20,8 +20,9 @@ partition (send-buffer macros on its west edge, link pins on its south edge).
 `link_port` is routed, filled and streamed to GDS, with its views written
 from the routed database, and its full `signoff run` ends SIGNOFF PASS
 (27 checks pass, none pending). The top passes global routing on those
-views with no overflow; its detailed routing did not finish, so it has no
-GDS and no full sign-off run yet.
+views with no overflow, but its detailed routing does not converge: the
+first pass leaves 80,091 violations, and the top's flow now stops after two
+passes, which took over 90 minutes with 13 threads. The top has no clean GDS and no full sign-off run yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
@@ -36,8 +37,12 @@ Partition figures come from the flow of commit `685433c`, which adds
 `signoff run signoff/link_port.toml --record` on its routed database
 (`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from the scripts of `75a8f90` run on the RTL of
 `85f50d0` with the signed-off partition's views
-(`runs/top_route.rst`, section "Top on the signed-off partition"); flat timing is in `runs/flat_timing.rst`. RTL and bench
-figures are from `85f50d0` onwards, the RTL being unchanged.
+(`runs/top_route.rst`, section "Top on the signed-off partition"); its
+detailed routing and the shift-mode findings come from the scripts of
+`98e9ef6` (section "Detailed routing and hold ahead of it"). Flat timing is
+in `runs/flat_timing.rst`. RTL figures are from `85f50d0` onwards, the RTL
+being unchanged; mutant figures come from the bench of `80eb4f1`
+(`runs/mutants.rst`).
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,7 +50,7 @@ figures are from `85f50d0` onwards, the RTL being unchanged.
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
-| Mutants caught, all / control | 85% / 70% | 90% / 80% (27 of 30, 16 of 20) | `signoff run` link_port | met |
+| Mutants caught, all / control | 85% / 70% | link_port 93.3% / 80% (28 of 30, 16 of 20); permuter 86.7% / 85% (26 of 30, 17 of 20) | `signoff run --only ...,mutants` at each level, bench of `80eb4f1` | met |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | same | met |
 | Partition routed setup, SS | 0 | core_clk +37.2 ps (flow report) | flow final report | met |
 | Partition routed hold, FF | 0 | +3.7 ps (flow report) | same | met |
@@ -58,6 +63,8 @@ figures are from `85f50d0` onwards, the RTL being unchanged.
 | Top insertion, core_clk, every sink | at most 595 ps | 222.7 to 563.5 ps at SS (placement parasitics) | top clock tree | met, estimate |
 | Top after the tree, core_clk setup / hold | 0 | -121.7 ps (372 endpoints) / -26.4 ps (200) | top clock tree, flow report | open |
 | Top routability | no overflow | 0 after 29 rounds of global routing, no layer reserve below M8 | top global route | met |
+| Top detailed routing | 0 violations | 80,091 after the first pass (69 min, 10 threads); 51,816 at 90% of the second pass (88 min, 13 threads) | top route, `98e9ef6` | open |
+| Top shift-mode hold, global route | 0 | -746 ps on every link input (the partitions' scan_clk pins on 390 um of unbuffered port net); -23.7 ps after the scan trunk and 2,316 buffers of the `hold_shift` stage | `hold_shift` stage log, both corners loaded | open (stage not yet ahead of routing) |
 | Top at global route, core_clk setup / hold | 0 | -127.1 ps (165) / -63.1 ps (1,125) | top global route, flow report | open |
 | TX window at the top's pins, through the partition's view, SS | ±30 ps | setup -10.7 ps, hold -13.3 ps (global route, one corner loaded) | own sta session | open |
 | Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` | open |
@@ -82,29 +89,43 @@ Closed:
   landing macros' write clocks ahead of the registers for the macros' hold;
 - the project's own checks (`scripts/checks.mk`), each seen to fail on a bad
   input; flat timing has run on the top's tree-stage database with the routed
-  partition.
+  partition;
+- the bench's stress run, which now also empties every send buffer mid-row
+  and catches the send buffer's Gray-code mutant.
 
 Open:
-- Mutant survivors in the partition's run (7 of 50, above both bars) have
-  no better test yet: reset-synchronizer outputs stuck at 1 in
-  `tx_framer` and `recv_fifo`, `test_mode` stuck at 0 in the RX clock mux,
-  one Gray-code bit in `send_buffer`, `word_valid` stuck at 1 in `rx_lane`,
-  and `write_valid` stuck at 0 in `send_buffer`.
+- Mutant survivors: 6 of 50 in the partition's run and 7 of 50 at the top,
+  above both bars. For each, `runs/mutants.rst` gives the lines that make
+  it invisible at the ports under the specification's inputs (equivalent
+  after the minimum reset, or seen only in test mode); none has a test.
 - Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
   partition's `port_control` already holds; `+test=protocol +rule=3` fails
   with one error and is not in the listed runs.
-- The top: global routing is clean (no overflow) on the signed-off
-  partition's views, but detailed routing had not finished its first pass
-  after 76 minutes with 14 threads (54,747 violations at 90% of it) and
-  was stopped, most likely because global routing without a layer
-  reserve leaves the centre columns nearly full. GDS, views, the full sign-off run and the own checks on routed
-  data wait for it (`runs/top_route.rst`, section "Top on the signed-off
-  partition"). The next attempt lowers the demand at the centre. Setup after the tree is
-  limited by the write ports' ready inputs and the landing write
-  addresses (-127 ps at global route), hold at global route by 1,125
-  endpoints (-63 ps), since hold repair is left out there. The packer's
-  cells were placed east of the centre, not between the centre's landing
-  pairs as planned.
+- Top detailed routing does not converge on this placement. With no layer
+  reserve at global routing (a reserve of 0.1 on M2 kept global routing
+  from closing), the router's first pass left 80,091 violations, two thirds
+  on M2 and M3; the top's flow stops after two passes, and the second pass had 51,816 at 90% of the die after 88 minutes. GDS,
+  views, the full sign-off run, the own checks and flat timing on routed
+  data all wait for a routable top (`runs/top_route.rst`, section
+  "Detailed routing and hold ahead of it"). The next attempt lowers the
+  demand in the centre columns: the packer between the centre's landing
+  pairs by a means detailed placement accepts, or more room in the strip
+  there. The top has 66,214 cells after the tree against the 36,000 that
+  the specification plans, so its outline is to be derived again.
+- Top hold: the stages `hold_shift` and `hold_func` repair hold on the
+  global routes before detailed routing. In shift mode the partitions'
+  `scan_clk` pins get a balanced trunk and hclk's scan input a delay chain
+  (every link input had failed shift hold by up to 746 ps, the bus-to-core
+  crossings by 454 ps); repair then left -23.7 ps after 2,316 buffers, but
+  the incremental global route that follows ran for over two hours, so the
+  stages are not yet ahead of routing. Functional hold at global route is
+  -63 ps over 1,125 endpoints, with no repair since the tree.
+- Top setup after the tree: -127 ps at global route, 143 of the 165
+  failing endpoints starting at the `wr*_ready` inputs. The landing macros'
+  read clocks and the write-address registers sit on tree leaves 45 to
+  140 ps ahead of the registers' mean arrival, against which the ports'
+  budgets count; the read clocks are to move later and the ungated leaves
+  up to the gated branches.
 - The TX window at the top's pins, read through the partition's timing
   view, misses by 10.7 ps (setup) and 13.3 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
