@@ -233,5 +233,33 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route)
      - 54,747 at 90% of the first pass
      - not read
+   * - top, detailed route to the end of the first pass
+     - 75a8f90
+     - permuter
+     - detailed route, first pass, stopped in the second
+     - not read
+     - not read
+     - 0 (global route)
+     - 80,091 after the first pass
+     - not read
+   * - top, shift-mode hold on the global routes
+     - 98e9ef6
+     - permuter
+     - hold_shift, repair done, incremental global route stopped after two hours
+     - not read
+     - scan_clk -746 before, -23.7 after 2,316 buffers (both corners loaded)
+     - not read
+     - not run
+     - not read
+   * - top, detailed route bounded to two passes
+     - 98e9ef6
+     - permuter
+     - detailed route, second pass
+     - not read
+     - not read
+     - 0 (global route)
+     - 51,816 at 90% of the second pass
+     - not read
 
-Records of the runs that decided something are in this folder.
+Records of the runs that decided something are in this folder, and
+``mutants.rst`` holds the mutant survivors.

@@ -827,14 +827,16 @@ ungated leaves up to the gated branches, are the next changes to the tree.
 Not run or not checked
 ----------------------
 
-The top on the signed-off partition has no routed database, no GDS, no
-views and no full sign-off run. Only the checks of ``signoff run
-signoff/permuter.toml --only lock,design,bench,coverage,mutants,rtl,equiv``
-ran on it (lock, design, bench with 31 items, coverage and mutants passed;
-rtl and equiv need the final database and could not run). Shift-mode
-timing of the top was not read after the tree, hold was not repaired
-after the tree's stage, and flat timing and the own checks were not run
-on this top.
+The top on the signed-off partition has no clean routed database, no GDS,
+no views and no full sign-off run. Only the checks of ``signoff run
+signoff/permuter.toml --only lock,design,bench,coverage,mutants`` ran on it
+(all passed; rtl and equiv need the final database). Functional hold was
+not repaired after the tree stage, the hold stages did not reach detailed
+routing, and flat timing and the own checks were not run on a routed top.
+The post-route ECO (``eco-permuter``, the same script on the extraction)
+was tried only on the partition's routed database, where repair with and
+without estimated parasitics took about a minute for 480 buffers; it has
+not run on the top.
 
 The earlier runs above used the stage scripts of commit e9a76aa except the
 generic global-route script, which there ran without the port-buffer step
