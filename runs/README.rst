@@ -245,7 +245,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
    * - top, shift-mode hold on the global routes
      - 98e9ef6
      - permuter
-     - hold_shift, repair done, incremental global route stopped after two hours
+     - hold_shift, repair done, incremental global route stopped after three hours
      - not read
      - scan_clk -746 before, -23.7 after 2,316 buffers (both corners loaded)
      - not read
@@ -254,11 +254,11 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
    * - top, detailed route bounded to two passes
      - 98e9ef6
      - permuter
-     - detailed route, second pass
+     - detailed route, stopped in the third pass before writing its database
      - not read
      - not read
      - 0 (global route)
-     - 51,816 at 90% of the second pass
+     - 80,091 after the first pass, 44,736 after the second
      - not read
 
 Records of the runs that decided something are in this folder, and

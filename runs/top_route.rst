@@ -757,6 +757,27 @@ extraction, GDS and sign-off run on a routed if unclean database, and the
 router's violations are reported. The cause is the demand at the centre
 columns described above; it is the next thing to lower.
 
+The bounded run (13 threads, scripts of 98e9ef6) repeated the first pass,
+80,091 violations after about 70 minutes, and the second pass then took
+about 110 minutes and left 44,736:
+
+.. code-block:: text
+
+   Viol/Layer     M1    M2   V2    M3    V3    M4   V4   M5   V5   M6  V6  M7
+   CutSpcTbl       0     0    0     0  1183     0  965    0  116    0  42   0
+   EOL             0  1692    0  1105     0  1040    0  174    0   67   0   6
+   Metal Spacing  18  1327    0  2618     0  1626    0  274    0  118   0  13
+   Recheck         5   617    0   428     0    55    0    0    0    0   0   0
+   Short           0  5821  351  2742    67  3807   42  347   20  459   4  10
+   eolKeepOut      0  6583    0  3589     0  6063    0  938    0  384   0  18
+
+The setting was 2, which the router counts from 0, so a third pass began
+and was stopped at the end of the session's working time; the database and
+the violation report are written only when the stage ends, so neither
+exists. The setting is now 1, for two passes. M4 now carries as many
+violations as M3, so the remaining demand is not on the lowest layers
+alone.
+
 Shift-mode hold at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -799,7 +820,8 @@ corner:
 Hold repair in shift mode then found 1,715 failing endpoints, the worst at
 -74.5 ps, and left -23.7 ps after 2,316 buffers. The incremental global
 route that must follow (``global_route -end_incremental``) was still
-maze-routing the dirty nets after 25 minutes on one thread, so the hold
+maze-routing the dirty nets after 25 minutes on one thread (it was stopped
+after three and a half hours), so the hold
 stages were left out of the chain to detailed routing for now (they stand
 in ``flow/flow.mk`` as ``hold_shift-permuter`` and ``hold_func-permuter``)
 and the routed top below has neither the trunk nor the repair.

@@ -4,10 +4,11 @@ set clock_layers M4-M7
 
 # Detailed routing of this floorplan does not converge: the first pass took
 # 69 minutes with 10 threads and left 80,091 violations, two thirds of them on
-# M2 and M3, and the next pass ran at the same pace. The stage stops after
-# two passes so that the rest of the flow and the sign-off can run on the
-# routed database, and its violations are reported.
-set route_iterations 2
+# M2 and M3, and the second about 110 minutes with 13 threads for 44,736. The
+# stage stops after those two passes (the router counts from 0) so that the
+# rest of the flow and the sign-off can run on the routed database, and its
+# violations are reported.
+set route_iterations 1
 
 # placement headroom over the densest feasible spread
 set density_margin 0.10

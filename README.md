@@ -22,7 +22,9 @@ from the routed database, and its full `signoff run` ends SIGNOFF PASS
 (27 checks pass, none pending). The top passes global routing on those
 views with no overflow, but its detailed routing does not converge: the
 first pass leaves 80,091 violations, and the top's flow now stops after two
-passes, which took over 90 minutes with 13 threads. The top has no clean GDS and no full sign-off run yet.
+passes. The second pass left 44,736 violations after about 110 minutes, and
+a setting that let a third pass start kept the routed database from being
+written within the session. The top has no clean GDS and no full sign-off run yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
@@ -63,7 +65,7 @@ being unchanged; mutant figures come from the bench of `80eb4f1`
 | Top insertion, core_clk, every sink | at most 595 ps | 222.7 to 563.5 ps at SS (placement parasitics) | top clock tree | met, estimate |
 | Top after the tree, core_clk setup / hold | 0 | -121.7 ps (372 endpoints) / -26.4 ps (200) | top clock tree, flow report | open |
 | Top routability | no overflow | 0 after 29 rounds of global routing, no layer reserve below M8 | top global route | met |
-| Top detailed routing | 0 violations | 80,091 after the first pass (69 min, 10 threads); 51,816 at 90% of the second pass (88 min, 13 threads) | top route, `98e9ef6` | open |
+| Top detailed routing | 0 violations | 80,091 after the first pass (69 min, 10 threads); 44,736 after the second (about 110 min, 13 threads); no database written | top route, `98e9ef6` | open |
 | Top shift-mode hold, global route | 0 | -746 ps on every link input (the partitions' scan_clk pins on 390 um of unbuffered port net); -23.7 ps after the scan trunk and 2,316 buffers of the `hold_shift` stage | `hold_shift` stage log, both corners loaded | open (stage not yet ahead of routing) |
 | Top at global route, core_clk setup / hold | 0 | -127.1 ps (165) / -63.1 ps (1,125) | top global route, flow report | open |
 | TX window at the top's pins, through the partition's view, SS | ±30 ps | setup -10.7 ps, hold -13.3 ps (global route, one corner loaded) | own sta session | open |
@@ -104,7 +106,7 @@ Open:
 - Top detailed routing does not converge on this placement. With no layer
   reserve at global routing (a reserve of 0.1 on M2 kept global routing
   from closing), the router's first pass left 80,091 violations, two thirds
-  on M2 and M3; the top's flow stops after two passes, and the second pass had 51,816 at 90% of the die after 88 minutes. GDS,
+  on M2 and M3; the second left 44,736. The top's flow now stops after those two passes; in this run the iteration setting let a third start, which was stopped, so no routed database was written. GDS,
   views, the full sign-off run, the own checks and flat timing on routed
   data all wait for a routable top (`runs/top_route.rst`, section
   "Detailed routing and hold ahead of it"). The next attempt lowers the
@@ -117,7 +119,7 @@ Open:
   `scan_clk` pins get a balanced trunk and hclk's scan input a delay chain
   (every link input had failed shift hold by up to 746 ps, the bus-to-core
   crossings by 454 ps); repair then left -23.7 ps after 2,316 buffers, but
-  the incremental global route that follows ran for over two hours, so the
+  the incremental global route that follows ran for over three hours, so the
   stages are not yet ahead of routing. Functional hold at global route is
   -63 ps over 1,125 endpoints, with no repair since the tree.
 - Top setup after the tree: -127 ps at global route, 143 of the 165
