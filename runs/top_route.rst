@@ -751,7 +751,7 @@ them on M2 and M3, mostly shorts and end-of-line keep-outs:
 
 The second pass had reached 20% after 9 minutes, the pace of the first, and
 was stopped. At that rate the router's 64 passes cannot end within a
-working session, and the stage writes its database only at the end. The
+working day, and the stage writes its database only at the end. The
 top's settings therefore stop detailed routing after two passes, so that
 extraction, GDS and sign-off run on a routed if unclean database, and the
 router's violations are reported. The cause is the demand at the centre
@@ -772,7 +772,7 @@ about 110 minutes and left 44,736:
    eolKeepOut      0  6583    0  3589     0  6063    0  938    0  384   0  18
 
 The setting was 2, which the router counts from 0, so a third pass began
-and was stopped at the end of the session's working time; the database and
+and was stopped for lack of time; the database and
 the violation report are written only when the stage ends, so neither
 exists. The setting is now 1, for two passes. M4 now carries as many
 violations as M3, so the remaining demand is not on the lowest layers

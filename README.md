@@ -24,7 +24,7 @@ views with no overflow, but its detailed routing does not converge: the
 first pass leaves 80,091 violations, and the top's flow now stops after two
 passes. The second pass left 44,736 violations after about 110 minutes, and
 a setting that let a third pass start kept the routed database from being
-written within the session. The top has no clean GDS and no full sign-off run yet.
+written before the run was stopped. The top has no clean GDS and no full sign-off run yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
