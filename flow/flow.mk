@@ -166,21 +166,16 @@ permuter_tree_env := $(permuter_env) FLOW_SDC="$(PERMUTER_TREE_SDC)"
 $(permuter_build)/cts.odb: $(permuter_build)/place.odb $(permuter_build)/cts.inputs
 	$(permuter_tree_env) flow/stage.sh permuter cts flow/scripts/cts.tcl $<
 
-$(permuter_build)/global_route.odb: $(permuter_build)/cts.odb $(permuter_build)/global_route.inputs
-	$(permuter_tree_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
-	$(call flow_overflow,permuter)
-
-
-# hold in each mode on the global routes, shift first, where the partitions'
-# scan_clk pins also get their trunk; not yet ahead of routing, since the
-# incremental global route after the shift stage's 2,316 buffers ran past
-# 25 minutes
+# shift-mode hold on placement estimates, where the partitions' scan_clk pins
+# also get their trunk; on the global routes, the incremental global route
+# after its 2,316 buffers ran past three hours
 PERMUTER_SHIFT_SDC ?= constraints/permuter.common.sdc constraints/permuter.shift.sdc
-$(permuter_build)/hold_shift.odb: $(permuter_build)/global_route.odb $(permuter_build)/hold_shift.inputs
+$(permuter_build)/hold_shift.odb: $(permuter_build)/cts.odb $(permuter_build)/hold_shift.inputs
 	$(permuter_env) FLOW_SDC="$(PERMUTER_SHIFT_SDC)" flow/stage.sh permuter hold_shift flow/scripts/eco.tcl $<
 
-$(permuter_build)/hold_func.odb: $(permuter_build)/hold_shift.odb $(permuter_build)/hold_func.inputs
-	$(permuter_tree_env) flow/stage.sh permuter hold_func flow/scripts/eco.tcl $<
+$(permuter_build)/global_route.odb: $(permuter_build)/hold_shift.odb $(permuter_build)/global_route.inputs
+	$(permuter_tree_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
+	$(call flow_overflow,permuter)
 
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
 	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
@@ -204,7 +199,7 @@ $(permuter_build)/%.png: $(permuter_build)/%.odb
 views-link_port: $(permuter_block_views) $(link_port_build)/link_port_typ.lib
 
 .PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
-.PHONY: cts-permuter global_route-permuter hold_shift-permuter hold_func-permuter route-permuter eco-permuter final-permuter
+.PHONY: cts-permuter global_route-permuter hold_shift-permuter route-permuter eco-permuter final-permuter
 synth-permuter: $(permuter_build)/synth.v
 floorplan-permuter: $(permuter_build)/floorplan.odb
 pdn-permuter: $(permuter_build)/pdn.odb
@@ -214,7 +209,6 @@ cts-permuter: $(permuter_build)/cts.odb
 global_route-permuter: $(permuter_build)/global_route.odb
 route-permuter: $(permuter_build)/route.odb
 hold_shift-permuter: $(permuter_build)/hold_shift.odb
-hold_func-permuter: $(permuter_build)/hold_func.odb
 eco-permuter: $(permuter_build)/eco.odb
 final-permuter: $(permuter_final) $(permuter_build)/final.gds
 image-permuter: $(permuter_build)/place.png $(permuter_build)/final.png

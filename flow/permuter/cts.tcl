@@ -152,7 +152,7 @@ proc level_after_tree {} {
       if {$early <= $balance_tolerance} {
         continue
       }
-      set cells [expr {max(1, int(round($early / $step)))}]
+      set cells [expr {$step > 0 ? max(1, int(round($early / $step))) : 1}]
       delay_ahead core_clk $pin $cells
       dict incr added $pin $cells
       set changed 1
@@ -166,15 +166,17 @@ proc level_after_tree {} {
     puts [format "clock tree: %s registers at %.1f ps, top registers at %.1f ps, %d trim cells" $pin \
       [dict get $found $pin] [dict get $found top] [expr {[dict exists $added $pin] ? [dict get $added $pin] : 0}]]
   }
-  hang_write_clocks
+  hang_macro_clocks
 }
 
-# landing macros' write clocks: the macros need 50 ps of hold, and the data
-# from the partitions comes about 30 ps after the registers' clock at the
-# fast corner, so each write clock moves to the net of its ungated tree
-# within 40 um whose arrival comes nearest 80 ps (slow corner) before the
-# registers' mean; the read clocks stay on their leaves
-set write_clock_lead 80.0
+# landing macros' clocks: the macros need 50 ps of hold, and the data from
+# the partitions comes about 30 ps after the registers' clock at the fast
+# corner, so each write clock moves to the net of its ungated tree within
+# 40 um whose arrival comes nearest 80 ps (slow corner) before the registers'
+# mean. The read address comes from the write port's ready input, whose budget
+# counts from that mean, and the read clocks sat on leaves 45 to 140 ps ahead
+# of it (setup -127 ps at global routing), so they move to the mean.
+set macro_clock_lead {wclk 80.0 rclk 0.0}
 set write_clock_reach 40.0
 proc tree_root {net} {
   while {1} {
@@ -193,36 +195,39 @@ proc drives_block {net} {
   }
   return 0
 }
-proc hang_write_clocks {} {
-  global write_clock_lead write_clock_reach
+proc hang_macro_clocks {} {
+  global macro_clock_lead write_clock_reach
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  set target [expr {[mean_clock_arrival core_clk slow] - $write_clock_lead}]
+  set mean [mean_clock_arrival core_clk slow]
   foreach inst [$block getInsts] {
     if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
       continue
     }
-    set iterm [$inst findITerm wclk]
-    lassign [$iterm getAvgXY] ok x y
-    set best ""
-    foreach net [tree_nets [tree_root [$iterm getNet]]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [drives_block $net]} {
-        continue
+    dict for {pin lead} $macro_clock_lead {
+      set target [expr {$mean - $lead}]
+      set iterm [$inst findITerm $pin]
+      lassign [$iterm getAvgXY] ok x y
+      set best ""
+      foreach net [tree_nets [tree_root [$iterm getNet]]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [drives_block $net]} {
+          continue
+        }
+        set arrival [slow_ps [pin_name $driver]]
+        lassign [$driver getAvgXY] ok dx dy
+        set error [expr {abs($arrival - $target)}]
+        set away [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDbUnitsPerMicron])}]
+        set cost [expr {max($error, 15.0) + 1e3 * max(0.0, $away - $write_clock_reach) + $away / 1e3}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_arrival $arrival
+        }
       }
-      set arrival [slow_ps [pin_name $driver]]
-      lassign [$driver getAvgXY] ok dx dy
-      set error [expr {abs($arrival - $target)}]
-      set away [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDbUnitsPerMicron])}]
-      set cost [expr {max($error, 15.0) + 1e3 * max(0.0, $away - $write_clock_reach) + $away / 1e3}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_arrival $arrival
-      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "clock tree: %s/%s on %s at %.1f ps, target %.1f ps" [$inst getName] $pin [$best getName] $best_arrival $target]
     }
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "clock tree: %s/wclk on %s at %.1f ps, target %.1f ps" [$inst getName] [$best getName] $best_arrival $target]
   }
 }

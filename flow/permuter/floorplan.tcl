@@ -51,6 +51,7 @@ set lift 0.540
 set height [expr {($partitions * $partition_width * $partition_height + $own_area) / $width}]
 set height [expr {max($height, $lift + $partition_height + $top_strip_min + $top_margin)}]
 set height [expr {round($height / $row_height) * $row_height}]
+set height [expr {$height + $top_routing_rows * $row_height}]
 set strip [expr {$height - $lift - $partition_height}]
 set own [expr {$width * $height - $partitions * $partition_width * $partition_height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, strip %.3f um, own area %.1f um2, utilization %.1f%%" \

@@ -5,12 +5,12 @@
 # which leaves M7 open over the partitions and puts no wire on M8; detailed
 # routing keeps M2 to M7.
 set_routing_layers -signal M2-M8 -clock $clock_layers
-# M2, M4 and M6 carry every east-west wire of the strip, and over the landing
-# pairs beside the centre only M6 is left, so the router keeps every track
-# below M8. With a reserve of 0.1 on M2 and 0.05 on M3, 509 gcells still
-# overflowed after 20 rounds at the landing pair of port 4; with none, the
-# overflow cleared in 15.
-set layer_adjustments {M8 1.0}
+# M2, M4 and M6 carry every east-west wire of the strip. With a reserve of 0.1
+# on M2 and 0.05 on M3, 509 gcells still overflowed after 20 rounds at the
+# landing pair of port 4 in the 54.5 um strip; with none, global routing
+# closed but detailed routing left 80,091 violations after its first pass,
+# two thirds on M2 and M3. The taller strip keeps that reserve for pin access.
+set layer_adjustments {M2 0.10 M3 0.05 M8 1.0}
 
 # synthesis leaves one TIEHI for all 1,054 constant pins of the die (the
 # landing macros' write masks among them), a net that spans the strip; each

@@ -71,7 +71,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin [lrange [dict keys $found] 1 end] {
     set early [expr {[dict get $found top] - [dict get $found $pin]}]
     if {$early > $balance_tolerance} {
-      delay_ahead scan_clk $pin [expr {max(1, int(round($early / max($step, 1.0))))}]
+      delay_ahead scan_clk $pin [expr {$step > 0 ? max(1, int(round($early / $step))) : 1}]
       set changed 1
     }
   }
@@ -105,7 +105,7 @@ proc tree_means {} {
 set bus_pin u_hclk_mux.u_mux/B1
 lassign [tree_means] core bus
 for {set round 0} {$round < 3 && $core - $bus > $balance_tolerance} {incr round} {
-  set cells [expr {max(1, int(round(($core - $bus) / max($step, 1.0))))}]
+  set cells [expr {$step > 0 ? max(1, int(round(($core - $bus) / $step))) : 1}]
   delay_ahead scan_clk $bus_pin $cells
   lassign [tree_means] core moved
   set step [expr {max(1.0, ($moved - $bus) / $cells)}]

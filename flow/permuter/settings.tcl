@@ -10,6 +10,13 @@ set clock_layers M4-M7
 # violations are reported.
 set route_iterations 1
 
+# floorplan: at 56% the strip did not route. The first pass of detailed
+# routing left 80,091 violations, four times the partition's count per cell,
+# in the columns of the centre landing pairs, where the macros take M2 and M4
+# from 28 um of the strip. Taller by 42 rows, the strip gives those columns
+# 43% more east-west tracks at the cost of 6% of the die.
+set top_routing_rows 42
+
 # placement headroom over the densest feasible spread
 set density_margin 0.10
 
@@ -41,7 +48,7 @@ set tree_clocks {core_clk}
 # made hold repair stall over 11,000 endpoints; one unbounded setup pass ran
 # past 12 minutes, so setup repair is held to two passes; hold repair that
 # reaches its buffer budget leaves the rest to the reports
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route hold_shift hold_func eco}} {
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route hold_shift eco}} {
   rename repair_timing repair_timing_full
   proc repair_timing {args} {
     # With both corners in one session the forwarded clocks take the fast
@@ -55,17 +62,26 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
     } elseif {$::env(FLOW_STAGE) eq "global_route"} {
       # Each hold buffer here routes the whole die again to update its
       # parasitics, and the first round over 4,302 endpoints had not ended
-      # after 12 minutes. The hold stages that follow repair it on placement
-      # estimates.
+      # after 12 minutes. The tree stage and the shift stage ahead of this
+      # one repair hold on placement estimates.
       puts "repair_timing: hold repair left out at global route"
-    } elseif {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
-      puts "repair_timing: $message"
+    } else {
+      # The platform bars the HB delay cells with every other weak cell. A
+      # BUFx2 gives about 15 ps at the fast corner, so the tree stage's hold
+      # repair strung 12,780 of them, 6,023 chains on scan inputs alone, and
+      # their pins crowded the strip; hold repair may use the delay cells.
+      set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+      unset_dont_use $delay_cells
+      if {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
+        puts "repair_timing: $message"
+      }
+      set_dont_use $delay_cells
     }
     unset_path_exceptions -to $window
   }
 }
 
-if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {global_route hold_shift hold_func eco}} {
+if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {global_route hold_shift eco}} {
   # The partitions stay fixed so that the link outputs keep their direct nets
   # to the ports, but repair must still buffer the nets into their inputs:
   # with them fixed, repair_design stopped on u_port7/ctrl_rx_ready (RSZ-3006).

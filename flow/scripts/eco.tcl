@@ -10,12 +10,19 @@ if {![info exists route_iterations]} {
   set route_iterations 64
 }
 
-# hold repair in the mode that the make rule names, on the global routes or,
-# once routed, on the extraction
+# hold repair in the mode that the make rule names, on placement estimates
+# ahead of global routing, on the global routes, or, once routed, on the
+# extraction
 set routed 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
+  }
+  if {[llength [$net getGuides]]} {
+    set guided 1
+  }
+  if {$routed && $guided} {
     break
   }
 }
@@ -28,8 +35,10 @@ if {$routed} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
-} else {
+} elseif {$guided} {
   estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$stage.before.txt
 report_worst_slack -min -digits 1
@@ -44,7 +53,10 @@ foreach inst [$block getInsts] {
 # the end. Repair estimates nothing from routes: with global routes estimated,
 # every hold buffer rerouted the whole die at the top. Before detailed routing
 # it reads placement estimates, after it the extraction.
-global_route -start_incremental
+set incremental [expr {$routed || $guided}]
+if {$incremental} {
+  global_route -start_incremental
+}
 set hook $::env(FLOW_DIR)/$level/$stage.tcl
 if {[file exists $hook]} {
   source $hook
@@ -90,14 +102,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $changed cells new, resized or moved"
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
 
 if {$routed} {
   detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $reports/$stage.antennas.txt
   source $::env(FLOW_DIR)/scripts/fill.tcl
 } else {
-  estimate_parasitics -global_routing
+  if {$guided} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$stage.after.txt
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
