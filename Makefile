@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all signoff test model-test cases-check bench rx-latency tx-proof early-link_port early-permuter model
+.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC they were timed with
 all: final-link_port views-link_port final-permuter
@@ -63,6 +63,22 @@ rx-latency:
 	build/rx_latency/rx_latency +period_ns=0.909 | tee build/rx_latency.out
 	grep -qx "BENCH PASS" build/rx_latency.out
 	! grep -q "BENCH FAIL\|%Error\|Assertion failed" build/rx_latency.out
+
+# listed misses of the bench (tb/pending): each case still fails, and its errors are printed
+bench_miss_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  tests/kit_cells.v tb/tb_pkg.sv tb/link_peer.sv tb/permuter_tb.sv
+bench_misses := "+test=protocol +rule=3 +seed=10"
+
+bench-misses:
+	rm -rf build/bench_misses
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-ZERODLY --top-module permuter_tb -j 4 --Mdir build/bench_misses -o permuter_tb $(bench_miss_files) \
+	  > build/bench_misses.log 2>&1 || { tail -20 build/bench_misses.log; exit 1; }
+	@for run in $(bench_misses); do \
+	  echo "== $$run"; \
+	  build/bench_misses/permuter_tb $$run > build/bench_misses.out 2>&1; \
+	  grep -E "ERROR|FAIL|PASS" build/bench_misses.out | head -20; \
+	done
 
 # the TX launch holds each word for a full tx_clk period, which the multicycle
 # from tx_clk to tx_fclk rests on; a faulted copy must fail

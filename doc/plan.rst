@@ -516,6 +516,17 @@ of the top's area. The flow recomputes the strip from the current synthesis
 (``flow/outline.tcl``), and it is never lower than 31.32 um, which holds the
 28 um landing macros with their halo.
 
+The strip at 56% does not route. Each landing pair blocks M1 to M4 over 28 um
+of its height, so in the columns of the centre pairs every east-west wire
+between the ports' logic and the ingress pins must pass in the two gaps
+beside the pair. At 54.54 um those gaps hold about 1,430 horizontal tracks
+for 1,750 crossing nets. The first pass of detailed routing then left 80,091
+violations, four times the partition's count per cell. The top's floorplan
+therefore adds 42 rows (11.34 um) to the strip, which gives the macro columns
+43% more east-west tracks. The die grows by 6%, to 387.072 x 196.02 um, and
+the top's starting utilization falls to 46.4% against the specification's
+56%, a departure that stands in the sign-off's list of open items.
+
 The partition carries its 293 link pins on M5 along its south edge in lane
 order, TX lanes 0 to 7 on the west half with tx_clk and tx_fclk between lanes
 3 and 4, RX lanes 0 to 7 on the east half with rx_fclk at their centre, and

@@ -3,10 +3,14 @@ design = "design.json"
 # the top holds eight partitions flat in its layout, about 250,000 cells
 patience = 3
 
+# the top's build folder; a trial layout elsewhere is judged with -D top=FOLDER
+[vars]
+top = "build/flow/permuter"
+
 [files]
-synth = "build/flow/permuter/synth.v"
-odb = "build/flow/permuter/final.odb"
-gds = "build/flow/permuter/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

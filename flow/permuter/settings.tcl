@@ -57,6 +57,16 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
     # a corner at a time, so repair leaves them out.
     set window [get_ports p*_tx_data*]
     set_false_path -to $window
+    # In shift mode the link data inputs reach only the capture flops' D
+    # pins, which scan_en holds off, but the partition's timing view cannot
+    # carry that case analysis and asks for hold against scan_clk, 630 ps
+    # in. Repair put a chain on every one of the 1,152 inputs, up in the strip
+    # and back, and global routing then overflowed on M3, M5 and M7 over the
+    # partitions.
+    set link_inputs [get_ports p*_rx_data*]
+    if {$::env(FLOW_STAGE) eq "hold_shift"} {
+      set_false_path -hold -from $link_inputs
+    }
     if {"-setup" in $args} {
       repair_timing_full -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning
     } elseif {$::env(FLOW_STAGE) eq "global_route"} {
@@ -78,6 +88,9 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       set_dont_use $delay_cells
     }
     unset_path_exceptions -to $window
+    if {$::env(FLOW_STAGE) eq "hold_shift"} {
+      unset_path_exceptions -hold -from $link_inputs
+    }
   }
 }
 
