@@ -2,13 +2,13 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Detailed routing of this floorplan does not converge: the first pass took
-# 69 minutes with 10 threads and left 80,091 violations, two thirds of them on
-# M2 and M3, and the second about 110 minutes with 13 threads for 44,736. The
-# stage stops after those two passes (the router counts from 0) so that the
-# rest of the flow and the sign-off can run on the routed database, and its
-# violations are reported.
-set route_iterations 1
+# Detailed routing of the top does not converge within a working day: on
+# the 54.5 um strip the first pass took 69 minutes with 10 threads and left
+# 80,091 violations, and the second about 110 minutes for 44,736. The stage
+# stops after its first pass (the router counts from 0) so that extraction,
+# GDS and the sign-off run on the routed database, and its violations are
+# reported.
+set route_iterations 0
 
 # floorplan: at 56% the strip did not route. The first pass of detailed
 # routing left 80,091 violations, four times the partition's count per cell,

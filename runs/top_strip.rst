@@ -1,0 +1,134 @@
+Top level on a taller strip
+===========================
+
+The top of ``runs/top_route.rst`` passed global routing with no overflow
+but not detailed routing: the first pass left 80,091 violations, four times
+the partition's count per cell (6,599 for 22,512 cells). These runs take the
+same RTL (``85f50d0``) and the signed-off partition's views through a
+changed floorplan and tree stage, and route the earlier global-route
+database once more to reach a routed top and its GDS.
+
+What changed
+------------
+
+Four causes were read from the earlier runs, and each has its change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Change
+   * - Each landing pair blocks M1 to M4 over 28 um of the 54.54 um strip,
+       so in the centre columns about 1,430 horizontal tracks served 1,750
+       crossing nets, and global routing only closed with no layer reserve.
+     - The strip is 42 rows (11.34 um) taller, which gives the macro
+       columns 43% more horizontal tracks; global routing keeps a reserve
+       of 0.10 on M2 and 0.05 on M3 for pin access.
+   * - Hold repair strung 12,780 BUFx2 cells (about 15 ps each at the fast
+       corner), 6,023 chains of them on scan inputs, since the platform bars
+       the HB delay cells with its other weak cells.
+     - Hold repair in the top's stages may use the HB delay cells.
+   * - The landing macros' read clocks sat on leaves 45 to 140 ps ahead of
+       the registers' mean, against which the write ports' ready budget
+       counts (setup -127 ps at global routing).
+     - Each read clock moves to the net of its ungated tree, within 40 um,
+       whose arrival is nearest the registers' mean.
+   * - Shift-mode hold repair on the global routes was followed by an
+       incremental global route that ran for over three hours.
+     - The shift stage (scan_clk trunk, the bus mux's delay chain and hold
+       repair) now runs between the tree and global routing, on placement
+       estimates.
+
+The trim step of the tree hook divided by a step that is measured only when
+a common delay is needed; with the partitions already within 10 ps on
+average it stopped the first run (``integer value too large``), and it now
+puts one cell at a time until the step is known.
+
+Floorplan and tree
+------------------
+
+.. code-block:: text
+
+   outline: cells 8177.6 um2, macros 3745.3 um2, die 387.072 x 196.020 um,
+            strip 65.880 um, own area 25709.3 um2, utilization 46.4%
+
+The starting utilization of the top's own area is 46.4%, against the
+specification's 56%.
+
+The tree stage put the partitions' registers at 416.6 to 426.0 ps against
+429.4 ps for the top's own (slow corner, placement parasitics). One trim
+cell each then took ports 4 to 7 to 448 ps, 19 ps late, within the 100 ps
+allowed across the hierarchy. The sixteen read clocks landed at 424 to
+435 ps, the write clocks at 337 to 372 ps against a target of 349 ps.
+
+.. list-table:: Top after the tree, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - core_clk setup, slow (ps) / failing
+     - core_clk hold, fast (ps) / failing
+     - Hold cells
+     - Cells
+   * - earlier top (``runs/top_route.rst``)
+     - -115.7 / 83 after repair, -121.7 / 372 in the report
+     - -26.4 / 200
+     - 12,780 BUFx2
+     - 66,214
+   * - taller strip
+     - -19.6 / 9
+     - -46.7 / 96
+     - 7,313 HB4xp67
+     - 60,843
+
+The hold left is at the landing macros' read addresses, whose clock now
+comes later. The addresses are also the ends of the ready inputs' setup
+paths, so repair stopped where a further cell would cost setup.
+
+Shift mode ahead of global routing
+----------------------------------
+
+The shift stage now runs on the tree's database. The scan_clk trunk put the
+partitions at 627 to 637 ps against 553 ps for the top's registers; the hook
+delays only an early side, so the partitions stay 79 ps late and repair
+covers the paths between them. The bus mux's chain took one cell, then 26,
+and left the bus registers at 657 ps, 104 ps after the core registers.
+
+In its first run, hold repair found 1,627 failing endpoints (the worst
+-1,448.5 ps, the bus bridge's acknowledge synchronizer before the chain) and
+inserted 1,902 cells. Global routing on that database then overflowed on
+the vertical layers and stopped after its 50 rounds (2 h 20 min):
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A run of two rounds with the congestion allowed showed where:
+
+.. code-block:: text
+
+   M3              933704        393312           42.12%             0 /  3 / 22374
+   M5              804700        138446           17.20%             0 /  8 / 18694
+   M7             1126890        510883           45.34%             0 /  4 / 14237
+   Total          4869445       1886347           38.74%            20 / 15 / 70622
+
+Every one of the 1,152 ``p*_rx_data`` nets had a hold cell on it. In shift
+mode these inputs reach only the capture flops' D pins, which scan_en holds
+off, but the partition's timing view cannot carry that case analysis, so it
+asks for hold against scan_clk at the partition's 630 ps. Repair met it
+with cells in the strip, the only rows the top has, and each link input
+then ran from its south pin over the partition to the strip and back. The
+same cause explains the three-hour incremental route of the earlier shift
+stage. The top's repair now leaves the link data inputs out of shift-mode
+hold, as it leaves out the link outputs in both modes; sign-off still
+reports them (see below).
+
+The second run found 475 failing endpoints and inserted 432 cells, and two
+rounds of global routing then ended with no overflow:
+
+.. code-block:: text
+
+   M2              612923        263253           42.95%             0 /  0 /  0
+   M3              933704        362784           38.85%             0 /  0 /  0
+   M4              781028        311090           39.83%             0 /  0 /  0
+   M7             1126890         24222            2.15%             0 /  0 /  0
+   Total          4869445       1298897           26.67%             0 /  0 /  0
