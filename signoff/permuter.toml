@@ -66,6 +66,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains after synthesis, and the RTL ties scan_out low until then"
 
+# AHB-Lite inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = [
+  "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+  "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
+  "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]",
+  "haddr[30]", "haddr[31]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]",
+  "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]", "hwdata[5]", "hwdata[6]",
+  "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
+  "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+  "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+  "hwdata[31]",
+]
+reason = "the slave decodes haddr[11:0], ignores hburst and hprot, tells a transfer from idle by htrans[1] alone, and no register has a writable bit above bit 4"
+
+# each 32-bit token of the routing list carries its two expert IDs in bits 15:0
+[[allow]]
+what = "unread_input"
+names = [
+  "route_tdata[16]", "route_tdata[17]", "route_tdata[18]", "route_tdata[19]", "route_tdata[20]", "route_tdata[21]",
+  "route_tdata[22]", "route_tdata[23]", "route_tdata[24]", "route_tdata[25]", "route_tdata[26]", "route_tdata[27]",
+  "route_tdata[28]", "route_tdata[29]", "route_tdata[30]", "route_tdata[31]", "route_tdata[48]", "route_tdata[49]",
+  "route_tdata[50]", "route_tdata[51]", "route_tdata[52]", "route_tdata[53]", "route_tdata[54]", "route_tdata[55]",
+  "route_tdata[56]", "route_tdata[57]", "route_tdata[58]", "route_tdata[59]", "route_tdata[60]", "route_tdata[61]",
+  "route_tdata[62]", "route_tdata[63]",
+]
+reason = "bits 31:16 of each token of the routing list are ignored, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]",
+]
+reason = "the widest register read back is a 26-bit offset, so read data bits 31:26 are always 0"
+
+# scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs are held by the tester and reach only the scan multiplexers, which scan_en holds off in functional mode"
+
 # crossings between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
