@@ -106,12 +106,15 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -to [get_ports p*_link_rst_req]
 
 # scan ports
-# scan_en holds every chain still here, so the scan ports are idle and bounded like asynchronous ones; the flow's
+# scan_en holds every chain still here, so the scan ports are idle and bounded like asynchronous ones, at the
+# tester's 10 ns period: a chain's last flop in the east partitions is 390 um from the scan pins at the west end of
+# the north edge, and a core period left 254 ps short for ports that nothing samples in this mode. The flow's
 # combined pass times them in the tester's window instead, which a bound here would be taken off as well
 if {![info exists test_pins_free]} {
   set functional_clocks [get_clocks {core_clk hclk p*_tx_clk p*_rx_fclk}]
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*] -to $functional_clocks
-  set_max_delay $core_period -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out*]
+  set tester_period 10000
+  set_max_delay $tester_period -ignore_clock_latency -from [get_ports scan_in*] -to $functional_clocks
+  set_max_delay $tester_period -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out*]
   set_false_path -hold -from [get_ports scan_in*] -to $functional_clocks
   set_false_path -hold -from $functional_clocks -to [get_ports scan_out*]
 }

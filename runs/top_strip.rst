@@ -132,3 +132,41 @@ rounds of global routing then ended with no overflow:
    M4              781028        311090           39.83%             0 /  0 /  0
    M7             1126890         24222            2.15%             0 /  0 /  0
    Total          4869445       1298897           26.67%             0 /  0 /  0
+
+Global routing
+--------------
+
+The global-route stage (50 rounds allowed, the reserve of 0.10 on M2 and
+0.05 on M3 in place) closed in its initial routing, 52 s against 29 minutes
+for the earlier top, and stayed clear after repair (492 buffers on 254 nets
+for slew and capacitance, then two setup passes):
+
+.. code-block:: text
+
+   M2              612923        265740           43.36%             0 /  0 /  0
+   M3              933704        364422           39.03%             0 /  0 /  0
+   M4              781028        313105           40.09%             0 /  0 /  0
+   M6              610200        219168           35.92%             0 /  0 /  0
+   Total          4869445       1300027           26.70%             0 /  0 /  0
+
+.. list-table:: Top at global routing, global-route parasitics, both corners loaded
+   :header-rows: 1
+
+   * - Run
+     - core_clk setup, slow (ps) / failing
+     - core_clk hold, fast (ps) / failing
+     - hclk setup, slow (ps)
+     - Cells, area
+   * - earlier top
+     - -127.1 / 165
+     - -63.1 / 1,125
+     - +649
+     - 66,214 after the tree
+   * - taller strip
+     - -48.5 / 231
+     - -30.4 / 88
+     - -24.0 (1 endpoint)
+     - 62,914, 10,268 um2
+
+core_clk reaches its sinks at 199.6 to 561.8 ps at the slow corner (the
+minimum is the partitions' pins), under the 595 ps cap.
