@@ -25,12 +25,9 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
-# the hardened partition simulates as its routed netlist; its RTL carries
-# assertions that a random start can fire before the reset has acted
 [[macro]]
 name = "link_port"
 lef = "build/flow/link_port/link_port.lef"
-model = ["build/flow/link_port/final.v"]
 gds = "build/flow/link_port/final.gds"
 lib = { slow = "build/flow/link_port/link_port_slow.lib", typical = "build/flow/link_port/link_port_typ.lib", fast = "build/flow/link_port/link_port_fast.lib" }
 
