@@ -260,6 +260,42 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route)
      - 80,091 after the first pass, 44,736 after the second
      - not read
+   * - top, one detailed-routing pass on the 54.54 um strip, then final, GDS and sign-off
+     - 512b947 with one pass (global route of 98e9ef6)
+     - permuter
+     - GDS; signoff run, SIGNOFF FAIL (19 checks passed)
+     - core -168.6 / -8,758.8 (flow); sign-off SS -168.7
+     - core -73.0 (flow); sign-off FF -73.0, shift SS -453
+     - 0 (global route)
+     - 80,091 after the first pass
+     - 71,445 cells, 10,540 um2
+   * - top, taller strip, tree stage with the delay cells for hold and the read clocks moved
+     - c084ea9
+     - permuter
+     - clock tree
+     - core -19.6 / -85.9
+     - core -46.7
+     - 27.7% (placement)
+     - not run
+     - 60,843 cells, 10,085 um2
+   * - top, taller strip, shift stage before global routing, first run
+     - c084ea9
+     - permuter
+     - global route stopped by GRT-0116 after 50 rounds
+     - not read
+     - shift -18.8 after 1,902 cells
+     - 70,622 after two rounds (M3, M5 and M7 over the partitions)
+     - not run
+     - not read
+   * - top, taller strip, shift stage without the link inputs, then global route, one detailed-routing pass, final, GDS and sign-off
+     - c3664a3
+     - permuter
+     - GDS; signoff run, SIGNOFF FAIL (22 checks passed)
+     - core -67.0 / -1,362.3 (flow); sign-off SS -67.0
+     - core -35.5 (flow); sign-off FF -27.4, shift SS -133
+     - 0 after the initial routing of global route
+     - 38,474 after the first pass
+     - 62,914 cells, 10,268 um2
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

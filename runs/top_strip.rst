@@ -170,3 +170,160 @@ for slew and capacitance, then two setup passes):
 
 core_clk reaches its sinks at 199.6 to 561.8 ps at the slow corner (the
 minimum is the partitions' pins), under the 595 ps cap.
+
+Detailed routing, one pass
+--------------------------
+
+The top's detailed routing now stops after its first pass. It ran on both
+global-route databases, the earlier one (54.54 um strip, scripts of
+``98e9ef6``, 9 threads) and the taller strip's (12 threads):
+
+.. list-table:: First pass of detailed routing
+   :header-rows: 1
+
+   * - Strip
+     - Stage time
+     - Violations (router)
+     - Markers in the report
+     - Markers in the two busiest half-partition columns
+   * - 54.54 um
+     - 103 min, beside two other runs
+     - 80,091
+     - 49,632
+     - 9,837 and 6,102
+   * - 65.88 um
+     - 73 min
+     - 38,474
+     - 35,144
+     - 4,774 and 3,417
+
+The first pass on the earlier strip gave the same count as in
+``runs/top_route.rst``. On the taller strip the centre columns no longer
+stand out: every half-partition column holds 1,237 to 4,774 markers, most of
+them M2 end-of-line keep-outs and shorts, the residue that later passes
+clear on the partition (6,599 after its first pass, none after its sixth).
+No second pass was run, since the sign-off run had to fit the day.
+
+.. code-block:: text
+
+   6737 Lef58EolKeepOut M2        1931 Short M4
+   4147 Short M2                  1881 Lef58SpacingEndOfLine M2
+   3646 Recheck M2                1742 Metal Spacing M4
+   2313 Recheck M3                1636 Short M3
+   2001 Metal Spacing M3          1570 Lef58EolKeepOut M4
+
+.. list-table:: Routed top, extraction, flow report (both corners loaded)
+   :header-rows: 1
+
+   * - Strip
+     - core_clk setup, slow (ps) / failing
+     - core_clk hold, fast (ps) / failing
+     - hclk setup, slow (ps)
+   * - 54.54 um
+     - -168.6 / 311
+     - -73.0 / 1,105
+     - +644.6
+   * - 65.88 um
+     - -67.0 / 140
+     - -35.5 / 279
+     - -2.5 (1 endpoint)
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/permuter.toml`` ran in full on both routed tops
+(``-D top=`` the build folder of each). The run on the 54.54 um strip ended
+SIGNOFF FAIL with 19 checks passing. Three of its failures came from the
+configuration or the simulation model rather than the layout:
+
+- structure: the AHB-Lite inputs that the register map does not decode
+  (``haddr[31:12]``, ``hburst``, ``hprot``, ``htrans[0]``, ``hwdata[31:5]``),
+  bits 31:16 of each routing-list token and read-data bits 31:26, which no
+  register reaches, are now listed with their reasons;
+- crossings: the scan inputs into the partitions in functional mode are
+  listed as static;
+- gatesim: every run failed from each random start at 0 ns, on an assertion
+  of ``recv_fifo`` (``u_port6``), since the partition simulated as its RTL,
+  whose assertions a random start fires before the reset has acted. The
+  runs from all ones passed. For the second run the partition's routed
+  netlist was named as the ``model`` of its ``[[macro]]`` entry. The
+  committed configuration no longer names it, since the design check wants
+  the file before any build, and CI starts from a clean checkout; the miss
+  stays listed.
+
+The functional constraints also bound the idle scan ports at the tester's
+period instead of a core period: ``scan_out[19]``, 390 um from the east
+partitions' chain ends, read -254 ps against a bound that nothing samples
+in functional mode.
+
+.. list-table:: Sign-off of the routed top (slack in ps)
+   :header-rows: 1
+
+   * - Item
+     - 54.54 um strip
+     - 65.88 um strip
+   * - setup, func, SS
+     - -168.7 (315 endpoints)
+     - -67.0 (273)
+   * - hold, func, FF
+     - -73.0 (1,091)
+     - -27.4 (169)
+   * - hold, shift, SS
+     - -453 (3,632)
+     - -133 (199)
+   * - TX window at the pins, SS setup / hold
+     - -10.6 / -13.3
+     - -10.6 / -13.3
+   * - IR drop, VDD / VSS
+     - 7.47% / 10.63%
+     - 6.59% / 11.64%
+   * - shorts found by the wiring trace
+     - 1,914
+     - 1,858
+   * - verdict
+     - SIGNOFF FAIL, 19 checks passed
+     - SIGNOFF FAIL, 22 checks passed (gatesim 20 of 20 with the netlist model)
+
+.. list-table:: Own checks on the routed top (``make own-checks CHECKS_STAGE=final``)
+   :header-rows: 1
+
+   * - Check
+     - 54.54 um strip
+     - 65.88 um strip
+   * - utilization after routing (56% target)
+     - 67.0%
+     - 54.9%
+   * - core_clk insertion, every sink, and skew
+     - 380.7 to 617.8 ps, 237.2 ps
+     - 396.4 to 575.6 ps, 179.2 ps
+   * - lane tables, TX offset / RX spread, SS
+     - 3.8 / 51.3 ps, every port
+     - 3.8 / 51.3 ps, every port
+   * - flat timing, func SS setup / hold
+     - -168.6 / -103.2
+     - -55.1 / -129.3
+   * - flat timing, func FF hold
+     - -73.0
+     - -73.4
+   * - flat timing, shift SS hold
+     - -490.0
+     - -51.2
+   * - reset simulation (RTL, synthesized and final netlists)
+     - pass
+     - pass
+   * - scan shift
+     - partition pass (3 chains); top fails: chains 4 to 27 stop at the
+       partitions' scan_in pins, which the tracing script does not follow
+     - as on the 54.54 um strip
+
+Not run or not checked
+----------------------
+
+No second pass of detailed routing and no repair after routing
+(``eco-permuter``) ran on either top. The scan-shift simulation of the top
+did not run, since the tracing script stops at the partitions. The sign-off
+run on the taller strip named the partition's routed netlist as its
+simulation model, which the committed configuration leaves out. The lane
+tables and flat timing rest on the partition's extraction and the top's,
+read together in sta; the landing macros' timing is from their
+typical-only views in every run, so those paths are estimates.

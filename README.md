@@ -9,22 +9,26 @@ copies of the hardened partition `link_port`, one per die-to-die link, and
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/images/permuter_global_route.png" width="520" alt="top level at global routing">
+<img src="doc/images/permuter_route.png" width="520" alt="routed top level">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The top at global routing (eight partitions along the south edge, the landing-buffer
-pairs in the strip above each partition's receive half) and the placed
-partition (send-buffer macros on its west edge, link pins on its south edge).
+The routed top (eight partitions along the south edge, the landing-buffer
+pairs in the strip above each partition's receive half, M1 to M4 shown; red
+marks the router's remaining violations) and the placed partition
+(send-buffer macros on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
 `link_port` is routed, filled and streamed to GDS, with its views written
 from the routed database, and its full `signoff run` ends SIGNOFF PASS
-(27 checks pass, none pending). The top passes global routing on those
-views with no overflow, but its detailed routing does not converge: the
-first pass leaves 80,091 violations, and the top's flow now stops after two
-passes. The second pass left 44,736 violations after about 110 minutes, and
-a setting that let a third pass start kept the routed database from being
-written before the run was stopped. The top has no clean GDS and no full sign-off run yet.
+(27 checks pass, none pending). The top is routed, filled, extracted and
+streamed to GDS with the partition's layout, and its full `signoff run`
+has run: SIGNOFF FAIL with 22 checks passing and routing, drc, lvs, slack,
+clocks, electrical and ir failing. Its strip is 42 rows taller than the specification's
+56% starting utilization gives (46.4% at the start), since the strip at 56%
+did not route, and its detailed routing stops after one pass, which leaves
+38,474 violations (80,091 on the earlier strip), so its GDS is not clean.
+Every check that fails at the top stands in `signoff/pending` with its
+figure and cause.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
 changed since, and a later change needs a reason from a report, a review or
@@ -37,12 +41,12 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 Partition figures come from the flow of commit `685433c`, which adds
 `-nordff` to its synthesis (the stage scripts are those of `e9a76aa`), and
 `signoff run signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`, section "Synthesis without read registers"). Top figures come from the scripts of `75a8f90` run on the RTL of
-`85f50d0` with the signed-off partition's views
-(`runs/top_route.rst`, section "Top on the signed-off partition"); its
-detailed routing and the shift-mode findings come from the scripts of
-`98e9ef6` (section "Detailed routing and hold ahead of it"). Flat timing is
-in `runs/flat_timing.rst`. RTL figures are from `85f50d0` onwards, the RTL
+(`runs/link_port_route.rst`, section "Synthesis without read registers").
+Top figures come from the stage scripts of `c3664a3` (the final report with
+the constraints of `d6a54d8`) run on the RTL of `85f50d0` with the
+signed-off partition's views, and from `signoff run signoff/permuter.toml
+--record` and `make own-checks CHECKS_STAGE=final` on that routed top
+(`runs/top_strip.rst`). RTL figures are from `85f50d0` onwards, the RTL
 being unchanged; mutant figures come from the bench of `80eb4f1`
 (`runs/mutants.rst`).
 
@@ -62,17 +66,21 @@ being unchanged; mutant figures come from the bench of `80eb4f1`
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
 | Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
 | Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
-| Top insertion, core_clk, every sink | at most 595 ps | 222.7 to 563.5 ps at SS (placement parasitics) | top clock tree | met, estimate |
-| Top after the tree, core_clk setup / hold | 0 | -121.7 ps (372 endpoints) / -26.4 ps (200) | top clock tree, flow report | open |
-| Top routability | no overflow | 0 after 29 rounds of global routing, no layer reserve below M8 | top global route | met |
-| Top detailed routing | 0 violations | 80,091 after the first pass (69 min, 10 threads); 44,736 after the second (about 110 min, 13 threads); no database written | top route, `98e9ef6` | open |
-| Top shift-mode hold, global route | 0 | -746 ps on every link input (the partitions' scan_clk pins on 390 um of unbuffered port net); -23.7 ps after the scan trunk and 2,316 buffers of the `hold_shift` stage | `hold_shift` stage log, both corners loaded | open (stage not yet ahead of routing) |
-| Top at global route, core_clk setup / hold | 0 | -127.1 ps (165) / -63.1 ps (1,125) | top global route, flow report | open |
-| TX window at the top's pins, through the partition's view, SS | ±30 ps | setup -10.7 ps, hold -13.3 ps (global route, one corner loaded) | own sta session | open |
-| Flat timing, tree-stage top with the routed partition | 0 | func SS setup -143.7 ps (498 endpoints), SS hold -121.1 ps, FF hold -58.5 ps (2,668); TX window +4.7 / +2.3 ps at SS; shift hold -848 ps | `make check-flat-timing` | open |
-| Whole design | about 202,000 placed cells | about 246,000 (8 x 22,512 routed + 66,214 after the top's tree) | flow | estimate |
+| Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 54.9% after routing | top floorplan, `make check-utilization` | open |
+| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 396.4 to 575.6 ps at SS over 25,434 sinks, both levels' registers; skew 179.2 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
+| Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.10 on M2 and 0.05 on M3 | top global route | met |
+| Top detailed routing | 0 violations | 38,474 after the one pass that the flow runs (80,091 on the 54.54 um strip) | top route | open |
+| Top routed timing, core_clk setup SS / hold FF | 0 | -67.0 ps (273 endpoints) / -27.4 ps (169) | `signoff run` permuter, slack | open |
+| Top shift mode, hold / removal SS | 0 | -133 ps (199 endpoints) / -52 ps (14) | same | open |
+| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.3 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
+| Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 3.8 ps (SS) and 2.8 ps (FF); RX spread 51.3 ps (SS) and 26.2 ps (FF) | `make check-lanes` (flat) | met |
+| Flat timing, routed top with the routed partition | 0 | func SS setup -55.1 ps (136 endpoints), SS hold -129.3 ps, FF hold -73.4 ps (1,586); shift hold -51.2 ps (SS), -58.9 ps (FF) | `make check-flat-timing` | open |
+| Top IR drop per rail | at most 2% | VDD 6.59%, VSS 11.64% (static, at the 32 and 21 bump points) | `signoff run` permuter, ir | open |
+| SLVT share | at most 32% of cells | 8.2% (19,957 of 243,010) | `make check-slvt` | met |
+| Whole design | about 202,000 placed cells | 243,010 (8 x 22,512 + 62,914, routed) | flow | recorded |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS; permuter not run past its early checks | `runs/signoff.csv` | link_port met, permuter open |
+| Top power, TT, the eight partitions included | none set | 369 mW (an estimate: typical-only SRAM views) | `signoff run` permuter, power | recorded |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS; permuter SIGNOFF FAIL, 22 checks pass (routing, drc, lvs, slack, clocks, electrical and ir fail, each now a row of `signoff/pending`) | `runs/signoff.csv` | link_port met, permuter open |
 
 ## What is closed and what is open
 
@@ -84,57 +92,53 @@ Closed:
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS, its views one corner a session from the routed
   database, and its full sign-off run, SIGNOFF PASS, recorded in
-  `runs/signoff.csv` (its rtl check passes since synthesis keeps the
-  keystream lookup as logic, `-nordff`);
-- the top's clock tree: a trunk to the partitions balanced to their views,
-  each clock gate's branch balanced against the ungated registers, the
-  landing macros' write clocks ahead of the registers for the macros' hold;
-- the project's own checks (`scripts/checks.mk`), each seen to fail on a bad
-  input; flat timing has run on the top's tree-stage database with the routed
-  partition;
-- the bench's stress run, which now also empties every send buffer mid-row
-  and catches the send buffer's Gray-code mutant.
+  `runs/signoff.csv`;
+- the top through every stage to GDS on the signed-off partition's views:
+  the clock tree with its trunk to the partitions, the clock gates' branches
+  balanced against the ungated registers, the landing macros' write clocks
+  ahead of the registers and their read clocks at the registers' mean; the
+  shift-mode stage (scan_clk trunk, the bus mux's delay chain and hold
+  repair) ahead of global routing; global routing with no overflow;
+- the top's full sign-off run, recorded in `runs/signoff.csv`, and the
+  project's own checks on the routed top (`scripts/checks.mk`), each seen
+  to fail on a bad input. The sign-off run's gatesim passed with the
+  partition's routed netlist named as its simulation model; the committed
+  configuration does not name it (the design check wants the file before
+  any build), so gatesim stands in `signoff/pending`.
 
-Open:
+Open (each failing check is a row of `signoff/pending`):
+- Top detailed routing: the flow stops after the router's first pass, which
+  leaves 38,474 violations spread evenly over the strip (M2 end-of-line
+  keep-outs and shorts above all). The partition cleared a first pass of
+  6,599 in five more passes; the top's later passes were not run, so the
+  top's GDS fails DRC and the trace of its wiring finds 1,858 shorts.
+- Top utilization: 46.4% at the start against the specification's 56%,
+  since the strip is 42 rows taller to route (`doc/plan.rst`, section
+  "Floorplan").
+- Top timing after routing: core_clk setup -67 ps and hold -27 ps at
+  sign-off, shift-mode hold -133 ps; no repair ran after routing (the
+  `eco-permuter` stage exists but was not run on the top).
+- The TX window at the top's pins, read through the partition's timing
+  view, misses by 10.6 ps (setup) and 13.3 ps (hold) at SS, because the
+  top's 5% derate falls on the partition's whole tx_clk tree, which the
+  partition's own run takes off as common path (+4.1 / +1.9 ps there).
+- Top IR drop (6.6% on VDD, 11.6% on VSS against 2%): the top's grid and its bump sources have not
+  been designed for the 370 mW that sign-off's power check gives.
+- The scan-shift check traces the top's chains through the top's own
+  registers only; the 24 chains that pass through the partitions stop at
+  their scan_in pins, so the top's shift simulation does not run (the
+  partition's own three chains pass).
+- Gate-level simulation of the top with the partition as its RTL fails
+  from every random start at 0 ns, on an assertion in `recv_fifo` that a
+  random start fires before the reset acts; with the partition's routed
+  netlist as its model all 20 items passed.
+- Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
+  partition's `port_control` already holds; `make bench-misses` runs
+  `+test=protocol +rule=3`, which fails with one error.
 - Mutant survivors: 6 of 50 in the partition's run and 7 of 50 at the top,
   above both bars. For each, `runs/mutants.rst` gives the lines that make
   it invisible at the ports under the specification's inputs (equivalent
   after the minimum reset, or seen only in test mode); none has a test.
-- Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
-  partition's `port_control` already holds; `+test=protocol +rule=3` fails
-  with one error and is not in the listed runs.
-- Top detailed routing does not converge on this placement. With no layer
-  reserve at global routing (a reserve of 0.1 on M2 kept global routing
-  from closing), the router's first pass left 80,091 violations, two thirds
-  on M2 and M3; the second left 44,736. The top's flow now stops after those two passes; in this run the iteration setting let a third start, which was stopped, so no routed database was written. GDS,
-  views, the full sign-off run, the own checks and flat timing on routed
-  data all wait for a routable top (`runs/top_route.rst`, section
-  "Detailed routing and hold ahead of it"). The next attempt lowers the
-  demand in the centre columns: the packer between the centre's landing
-  pairs by a means detailed placement accepts, or more room in the strip
-  there. The top has 66,214 cells after the tree against the 36,000 that
-  the specification plans, so its outline is to be derived again.
-- Top hold: the stages `hold_shift` and `hold_func` repair hold on the
-  global routes before detailed routing. In shift mode the partitions'
-  `scan_clk` pins get a balanced trunk and hclk's scan input a delay chain
-  (every link input had failed shift hold by up to 746 ps, the bus-to-core
-  crossings by 454 ps); repair then left -23.7 ps after 2,316 buffers, but
-  the incremental global route that follows ran for over three hours, so the
-  stages are not yet ahead of routing. Functional hold at global route is
-  -63 ps over 1,125 endpoints, with no repair since the tree.
-- Top setup after the tree: -127 ps at global route, 143 of the 165
-  failing endpoints starting at the `wr*_ready` inputs. The landing macros'
-  read clocks and the write-address registers sit on tree leaves 45 to
-  140 ps ahead of the registers' mean arrival, against which the ports'
-  budgets count; the read clocks are to move later and the ungated leaves
-  up to the gated branches.
-- The TX window at the top's pins, read through the partition's timing
-  view, misses by 10.7 ps (setup) and 13.3 ps (hold) at SS, because the
-  top's 5% derate falls on the partition's whole tx_clk tree, which the
-  partition's own run takes off as common path (+4.1 / +1.9 ps there).
-- Flat timing was run with the top at its tree stage (placement parasitics)
-  against the partition's routed extraction; the top was balanced to the
-  partition's earlier views, and flat hold misses at both corners follow.
 
 ## Use
 
@@ -148,5 +152,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3 with pytest.
 | `make all`, `make signoff` | both levels to GDS and their views; then `signoff run` at each level and the own checks |
 | `make place-link_port`, `make place-permuter` | the flow through placement of one level; every stage saves a database in `build/flow/LEVEL/` |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
+| `make bench-misses` | the bench's listed misses, each expected to fail, with their errors |
+| `make own-checks CHECKS_STAGE=final` | the project's own checks on the routed levels: utilization, SLVT share, clock insertion and skew, lane tables, flat timing, the reset simulation and the scan shift |
 
 `build/` holds every result and is not committed.
