@@ -65,8 +65,13 @@ module async_fifo #(
 
   assign wr_used = wr_bin - rd_bin_wr;
 
+  // a random start leaves this domain's state unknown until its reset, so the check waits for one
+  logic wr_reset_seen = 1'b0;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_rst_n && wr_valid) begin
+    if (!wr_rst_n) begin
+      wr_reset_seen <= 1'b1;
+    end else if (wr_reset_seen && wr_valid) begin
       assert (wr_used <= (ADDR_BITS + 1)'(DEPTH - 1));
     end
   end

@@ -111,8 +111,13 @@ module recv_fifo #(
     .binary(rd_bin_wr)
   );
 
+  // a random start leaves this domain's state unknown until its reset, so the check waits for one
+  logic wr_reset_seen = 1'b0;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_rst_n && wr_valid) begin
+    if (!wr_rst_n) begin
+      wr_reset_seen <= 1'b1;
+    end else if (wr_reset_seen && wr_valid) begin
       assert (wr_bin - rd_bin_wr < (ADDR_BITS + 1)'(DEPTH));
     end
   end

@@ -134,8 +134,13 @@ module rx_deframer
     end
   end
 
+  // a random start leaves this domain's state unknown until its reset, so the check waits for one
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && word_start && slice[1:0] == KIND_CONTROL && !stopped) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && word_start && slice[1:0] == KIND_CONTROL && !stopped) begin
       assert (mailbox_free);
     end
   end

@@ -73,8 +73,13 @@ module send_buffer (
     end
   end
 
+  // a random start leaves this domain's state unknown until its reset, so the check waits for one
+  logic core_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && input_valid) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_reset_seen && input_valid) begin
       assert (used < 8'd128);
     end
   end
