@@ -112,28 +112,33 @@ check-reset-sim: checks-export $(CHECKS_DIR)/reset_sim/rtl.v $(CHECKS_DIR)/model
 	done; \
 	test $$failed -eq 0
 
-# the scan shift simulation, each level at its own scan pins, a level with broken chains included
+# the scan shift simulation, each level at its own scan pins
+# The top's chains pass through the hardened partitions, whose chain lengths are traced on the partition database.
 checks_scan_link_port := link_port 3 $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).v
-checks_scan_permuter := permuter 4 $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).v $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).v
+checks_scan_permuter := permuter 28 $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).v $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).v
+checks_scan_blocks_permuter := --block link_port=$(call checks_odb,link_port)
 
 check-scan-shift: checks-export $(CHECKS_DIR)/models/cells_L.v $(CHECKS_DIR)/models/cells_SL.v
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	@failed=0; \
 	for level in $(checks_levels); do \
-	  openroad -python -no_splash scripts/scan_chains.py $(FLOW_BUILD)/$$level/$(CHECKS_STAGE).odb \
-	    --out $(CHECKS_DIR)/scan_shift/$$level.args > $(CHECKS_DIR)/scan_shift/$$level.chains 2>&1 || failed=1; \
-	  grep -E "^(chain|u_|[0-9]+ scan|scan-chains)" $(CHECKS_DIR)/scan_shift/$$level.chains | sed "s/^/$$level: /"; \
-	  test -s $(CHECKS_DIR)/scan_shift/$$level.args || { failed=1; continue; }; \
 	  case $$level in \
-	    link_port) set -- $(checks_scan_link_port);; \
-	    *) set -- $(checks_scan_permuter);; \
+	    link_port) blocks=""; set -- $(checks_scan_link_port);; \
+	    *) blocks="$(checks_scan_blocks_permuter)"; set -- $(checks_scan_permuter);; \
 	  esac; \
 	  top=$$1; ports=$$2; shift 2; \
+	  openroad -python -no_splash scripts/scan_chains.py $(call checks_odb,$$level) $$blocks \
+	    --out $(CHECKS_DIR)/scan_shift/$$level.args > $(CHECKS_DIR)/scan_shift/$$level.chains 2>&1; \
+	  status=$$?; \
+	  grep -v "ORD-0039" $(CHECKS_DIR)/scan_shift/$$level.chains; \
+	  test $$status -eq 0 || { failed=1; continue; }; \
 	  log=$(CHECKS_DIR)/scan_shift/$$level.log; \
+	  start=$$(date +%s); \
 	  iverilog -g2012 -DSCAN_TOP=$$top -DSCAN_CHAINS=$$ports -o $(CHECKS_DIR)/scan_shift/$$level.vvp -s scan_shift_tb \
 	    tests/scan_shift/scan_shift_tb.sv $$@ $(checks_models) > $$log 2>&1 \
 	    && timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_DIR)/scan_shift/$$level.vvp $$(cat $(CHECKS_DIR)/scan_shift/$$level.args) >> $$log 2>&1; \
 	  grep -E "^(scan_shift|SCAN SHIFT)|error" $$log | sed "s/^/$$level: /"; \
+	  echo "$$level: compile and shift took $$(( $$(date +%s) - start )) s"; \
 	  grep -q "^SCAN SHIFT PASS" $$log || failed=1; \
 	done; \
 	test $$failed -eq 0

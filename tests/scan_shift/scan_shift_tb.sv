@@ -1,22 +1,22 @@
 `timescale 1ps / 1fs
 
 module scan_shift_tb;
-  localparam int MAX_CHAINS = 8;
   localparam int PATTERN_BITS = 256;
   localparam realtime HALF_PERIOD = 5000;
 
   logic scan_clk = 1'b0;
-  logic [MAX_CHAINS-1:0] scan_in = '0;
-  wire [MAX_CHAINS-1:0] scan_out;
+  logic [`SCAN_CHAINS-1:0] scan_in = '0;
+  wire [`SCAN_CHAINS-1:0] scan_out;
   int chains;
-  int length [MAX_CHAINS];
-  int inverts [MAX_CHAINS];
+  int length [`SCAN_CHAINS];
+  int inverts [`SCAN_CHAINS];
   int longest = 0;
   int value;
   int parity;
   int errors = 0;
   int compared = 0;
-  logic [PATTERN_BITS-1:0] pattern [MAX_CHAINS];
+  int chain_errors [`SCAN_CHAINS];
+  logic [PATTERN_BITS-1:0] pattern [`SCAN_CHAINS];
   logic expected;
 
   always #HALF_PERIOD scan_clk = ~scan_clk;
@@ -26,8 +26,8 @@ module scan_shift_tb;
     .scan_clk(scan_clk),
     .test_mode(1'b1),
     .scan_en(1'b1),
-    .scan_in(scan_in[`SCAN_CHAINS-1:0]),
-    .scan_out(scan_out[`SCAN_CHAINS-1:0])
+    .scan_in(scan_in),
+    .scan_out(scan_out)
   );
 
   initial begin
@@ -58,12 +58,22 @@ module scan_shift_tb;
               $display("scan_shift: chain %0d bit %0d is %b, expected %b", c, cycle - length[c], scan_out[c], expected);
             end
             errors++;
+            chain_errors[c]++;
           end
         end
-        scan_in[c] = $urandom_range(1);
+        // zeros follow the pattern, because bits that are never compared need not toggle the whole netlist
         if (cycle < PATTERN_BITS) begin
+          scan_in[c] = $urandom_range(1);
           pattern[c][cycle] = scan_in[c];
+        end else begin
+          scan_in[c] = 1'b0;
         end
+      end
+    end
+
+    for (int c = 0; c < chains; c++) begin
+      if (chain_errors[c] != 0) begin
+        $display("scan_shift: chain %0d of %0d registers has %0d of %0d bits wrong", c, length[c], chain_errors[c], PATTERN_BITS);
       end
     end
 
