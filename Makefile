@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model
+.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model bumps
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC they were timed with
 all: final-link_port views-link_port final-permuter
@@ -46,6 +46,10 @@ early-link_port: $(FLOW_BUILD)/link_port/global_place.odb
 
 early-permuter: $(FLOW_BUILD)/permuter/synth.v
 	signoff run signoff/permuter.toml --early $< --out build/signoff/permuter.early
+
+# the top's bump feed points for the IR check, from its grid database, written into the sign-off configuration
+bumps: $(FLOW_BUILD)/permuter/pdn.odb
+	openroad -python -no_splash scripts/bumps.py $< --toml signoff/permuter.toml
 
 # protocol models, outside CI (rumur from Debian's packages)
 model:

@@ -574,3 +574,25 @@ its side of every core-side bus of the partition, in both directions:
 
 The partition keeps the remaining 545 ps less the setup uncertainty. Hold at
 the boundary is repaired at the top against the partition's views.
+
+Power grid
+----------
+
+The partition's grid ends on M6, where the top's M7 straps (0.544 um, one
+pair every 10.8 um) join its pins. M8 and M9 carry no signals at the top, so
+each is a mesh of both rails: 1.6 um straps, one pair every 5.4 um, which
+covers 59% of each layer. The package's micro-bumps stand on a 50 um grid for
+each rail, the rails 25 um apart both ways. The first VDD bump stands at
+(18, 12) um, which gives VDD 32 bumps and VSS 28 on the 387.072 x 196.02 um
+die (an origin at 25 um gives VSS only 21) and leaves equal margins east and
+west. Each bump's 16 um pad feeds the M9 straps of its own rail that run
+under it.
+
+The static drop is shared out as 1% inside the partition and 2% at the top.
+The top draws 369 mW at TT in the workload, about 16 mA a bump. Each landing
+macro draws 7.6 mW by its typical-only Liberty view (the specification
+budgets 1.5 mW), about 11 mA a rail, which enters through its 18 M4 rails
+of each net. The strip's own M5 straps cross each macro once a rail, so each
+macro has a grid of its own with six M5 straps a rail, joined to its M4
+rails and to the strip's M6 straps. These straps stop 2 um short of the
+macro's pin edge, so that the pins keep their access.

@@ -180,12 +180,20 @@ $(permuter_build)/global_route.odb: $(permuter_build)/hold_shift.odb $(permuter_
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
 	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
 
-# hold on the extracted routing, mended in place
+# setup and hold on the extracted routing, mended in place; its detailed route
+# stops on DRT-1231 at the top (see runs/), so the final stage does not wait for it
 $(permuter_build)/eco.odb: $(permuter_build)/route.odb $(permuter_build)/eco.inputs
 	$(permuter_tree_env) flow/stage.sh permuter eco flow/scripts/eco.tcl $<
 
+# the M8 and M9 mesh of the grid stage, laid again on the routed database; a
+# database routed on the same grid comes out unchanged
+$(permuter_build)/mesh.odb: $(permuter_build)/route.odb $(permuter_build)/pdn.odb flow/permuter/mesh_eco.py
+	openroad -python -no_splash flow/permuter/mesh_eco.py $(permuter_build)/route.odb $(permuter_build)/pdn.odb $@.part \
+	  > $(permuter_build)/logs/mesh.log 2>&1 || { tail -5 $(permuter_build)/logs/mesh.log; exit 1; }
+	mv $@.part $@
+
 permuter_final := $(addprefix $(permuter_build)/final.,odb def v spef)
-$(permuter_final) &: $(permuter_build)/route.odb $(permuter_build)/final.inputs
+$(permuter_final) &: $(permuter_build)/mesh.odb $(permuter_build)/final.inputs
 	$(permuter_tree_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
 
 # the partitions' layout goes in whole

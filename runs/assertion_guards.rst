@@ -53,5 +53,6 @@ Checks
      - lines 99.5%, branches 99.4%
 
 The netlist comparison was run by hand with yosys and a short script that
-was not committed. Mutants were run again by ``make bench`` on the changed
-RTL (see ``runs/README.rst``).
+was not committed. ``make bench`` on the changed RTL (lock, design, bench,
+coverage and mutants) passed, with 86.7% of all mutants and 85% of the
+control mutants caught at the top, as before the change.

@@ -1,35 +1,85 @@
-#!/usr/bin/env python3
 import argparse
-import re
+import sys
 from pathlib import Path
 
+import odb
+
 parser = argparse.ArgumentParser(description="micro-bump feed points of the top's grid, as [power] sources for signoff")
-parser.add_argument("width", type=float, help="die width in um")
-parser.add_argument("height", type=float, help="die height in um")
-parser.add_argument("--grid", default="flow/permuter/pdn.tcl", help="power grid script that sets the bump pitch and origin")
-parser.add_argument("--pad", type=float, default=0.0, help="bump pad width in um, kept wholly inside the die")
+parser.add_argument("odb", help="database with the top's power grid")
+parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail in um")
+parser.add_argument("--origin", type=float, nargs=2, default=[18.0, 12.0], help="first VDD bump in um")
+parser.add_argument("--offset", type=float, default=25.0, help="VSS bumps' offset from VDD's, both ways, in um")
+parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um, kept wholly inside the die")
+parser.add_argument("--step", type=float, default=1.6, help="spacing of the feed points along a strap in um")
 parser.add_argument("--layer", default="M9")
-args = parser.parse_args()
+parser.add_argument("--toml", required=True, help="sign-off configuration whose [power] sources are written afresh")
+args = parser.parse_args(sys.argv[1:])
 
-# the grid script places the M8 and M9 straps under the bumps, so the bumps take its figures
-text = Path(args.grid).read_text()
-pitch = float(re.search(r"^set bump_pitch ([0-9.]+)", text, re.M).group(1))
-origin_x, origin_y = map(float, re.search(r"^set bump_origin \{([0-9.]+) ([0-9.]+)\}", text, re.M).groups())
-offset = float(re.search(r"^set bump_offset ([0-9.]+)", text, re.M).group(1))
+pitch = args.pitch
+origin_x, origin_y = args.origin
+offset = args.offset
 
-margin = args.pad / 2
+if not Path(args.odb).exists():
+    sys.exit(f"bumps: no {args.odb}")
+db = odb.dbDatabase.create()
+odb.read_db(db, args.odb)
+block = db.getChip().getBlock()
+scale = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+width = die.xMax() / scale
+height = die.yMax() / scale
+
+# a pad feeds its own rail's straps wherever they run under it
+half = args.pad / 2
+lines = []
 for net, shift in (("VDD", 0.0), ("VSS", offset)):
+    supply = block.findNet(net)
+    if supply is None:
+        sys.exit(f"bumps: no {net} net in {args.odb}")
+    straps = []
+    for swire in supply.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia() and sbox.getTechLayer().getName() == args.layer:
+                straps.append((sbox.xMin() / scale, sbox.xMax() / scale))
+    if not straps:
+        sys.exit(f"bumps: {net} has no {args.layer} straps")
     points = []
+    bumps = 0
     y = origin_y + shift
-    while y + margin <= args.height:
+    while y + half <= height:
         x = origin_x + shift
-        while x + margin <= args.width:
-            if x - margin >= 0 and y - margin >= 0:
-                points.append(f'["{args.layer}", {x:.1f}, {y:.1f}]')
+        while x + half <= width:
+            if x - half >= 0 and y - half >= 0:
+                bumps += 1
+                fed = 0
+                for left, right in sorted(set(straps)):
+                    if left >= x - half and right <= x + half:
+                        centre = (left + right) / 2
+                        along = y - half + args.step / 2
+                        while along <= y + half - args.step / 2 + 1e-6:
+                            points.append(f'["{args.layer}", {centre:.2f}, {along:.2f}]')
+                            along += args.step
+                        fed += 1
+                if not fed:
+                    sys.exit(f"bumps: the {net} bump at {x:.1f} {y:.1f} covers no {args.layer} strap of its rail")
             x += pitch
         y += pitch
-    lines = [", ".join(points[k:k + 4]) for k in range(0, len(points), 4)]
-    print(f"sources.{net} = [")
-    for line in lines:
-        print(f"  {line},")
-    print("]")
+    lines.append(f"# {net}: {bumps} bumps, {len(points)} feed points")
+    lines.append(f"sources.{net} = [")
+    for k in range(0, len(points), 4):
+        lines.append("  " + ", ".join(points[k:k + 4]) + ",")
+    lines.append("]")
+    print(f"bumps: {net} {bumps} bumps, {len(points)} feed points")
+
+# the generated lines run from the first rail's comment to the last rail's closing bracket
+config = Path(args.toml).read_text().split("\n")
+first = next((k for k, line in enumerate(config) if line.startswith("# VDD:")), None)
+if first is None:
+    sys.exit(f"bumps: no generated sources in {args.toml}")
+last = first
+for k in range(first, len(config)):
+    if config[k] == "]":
+        last = k
+    elif config[k].startswith("[") and not config[k].startswith("[power]"):
+        break
+Path(args.toml).write_text("\n".join(config[:first] + lines + config[last + 1:]))

@@ -6,14 +6,15 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# micro-bumps: each rail on a 50 um square grid, the rails 25 um apart both ways
-set bump_pitch 50.0
-set bump_origin {25.0 25.0}
-set bump_offset 25.0
+# M8 and M9 carry no signals, so each is a dense mesh of both rails that any
+# bump lands on. The top draws about 370 mW, 16 mA a bump, and with one 1.6 um
+# strap a rail under each row of bumps the static drop reached 11.6%.
+set mesh_width 1.6
+set mesh_pitch 5.4
+set mesh_offset 1.0
 
 # strip: rails on M1 and M2, straps on M5 and M6 as in the partitions; over the
-# whole die, M7 straps that cross the partitions' M6 pins, and M8 and M9 straps
-# that run under each rail's bumps
+# whole die, M7 straps that cross the partitions' M6 pins, and the M8 and M9 mesh
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -21,12 +22,10 @@ add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.7 -extend_to_boundary
-foreach {net shift} [list VDD 0.0 VSS $bump_offset] {
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $bump_pitch -nets $net \
-    -offset [expr {[lindex $bump_origin 1] + $shift}] -extend_to_boundary
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
-    -offset [expr {[lindex $bump_origin 0] + $shift}] -extend_to_boundary
-}
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -39,10 +38,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells link_port -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# landing buffers: their M4 rails meet the M5 straps that cross them
-define_pdn_grid -name landing -voltage_domains CORE -macro -cells fakeregfile_64x64 \
-  -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid landing -layers {M4 M5}
+# landing buffers: each draws about 7.5 mW by its Liberty, and with only the
+# strip's M5 straps over it (one 0.12 um strap a rail) it dropped 22.6 mV. Six
+# M5 straps a rail over each macro stop 2 um short of its pin edge, which is
+# the west edge of the lower macro (R0) and the east edge of the upper (MY).
+foreach {orient offset} {R0 2.2 MY 0.2} {
+  define_pdn_grid -name landing_$orient -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -orient $orient -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid landing_$orient -layer M5 -width 0.12 -spacing 0.38 -pitch 1.0 \
+    -offset $offset -number_of_straps 6
+  add_pdn_connect -grid landing_$orient -layers {M4 M5}
+  add_pdn_connect -grid landing_$orient -layers {M5 M6}
+}
 
 pdngen
 
