@@ -68,7 +68,7 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       set_false_path -hold -from $link_inputs
     }
     if {"-setup" in $args} {
-      repair_timing_full -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning
+      repair_timing_full {*}$args -repair_tns 100 -max_passes 2 -skip_gate_cloning
     } elseif {$::env(FLOW_STAGE) eq "global_route"} {
       # Each hold buffer here routes the whole die again to update its
       # parasitics, and the first round over 4,302 endpoints had not ended

@@ -68,6 +68,11 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+# buffer removal on the extracted top crashed in its slew estimate (signal 11
+# in stitchTrees), so the routed database is repaired without it
+if {$routed} {
+  repair_timing -setup -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # only new and resized cells move, so that the rest keep their wires

@@ -1,0 +1,53 @@
+Repair on the routed top
+========================
+
+The ``eco`` stage (``flow/scripts/eco.tcl``) was run on the routed top of
+``runs/top_strip.rst`` (one pass of detailed routing, 38,474 violations),
+with setup repair added ahead of its hold repair, to learn how far repair on
+the extraction reaches and whether its detailed route carries the routing
+on. It ran with 10 threads.
+
+First attempt
+-------------
+
+Setup repair crashed in its first pass:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove ...
+   Signal 11 received
+    3# rsz::Resizer::stitchTrees(...)
+    4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+    6# rsz::UnbufferMove::doMove(...)
+
+The stage now repairs setup on a routed database with
+``-skip_buffer_removal``.
+
+Second attempt
+--------------
+
+.. code-block:: text
+
+   worst slack min -127.4
+   worst slack max -125.8
+       0* |  0 |  0 | 0 | 0 |  0 | +0.0% | -66.971 | -85810.1 | -1364.7 | 141 | ...u_icg
+    final |  0 | 85 | 3 | 0 | 10 | +0.0% |  -8.441 | -85345.5 |   -14.3 |   2 | u_landing5.u_data.u_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 1062 endpoints with hold violations.
+    final |  0 |  4 | 0 | +0.1% | -39.504 | -1604.636 | u_landing2.u_sram.u_high/raddr_in[4]
+   eco: 979 cells new, resized or moved
+   [ERROR DRT-1231] Pin u_packer.lane_data\[35\]$_DFF_P_/D does not have access point
+
+Setup repair on the extraction took core_clk from -67.0 ps (141 endpoints)
+to -8.4 ps (2) with 85 resized cells and 3 buffers. Hold repair stopped
+after 4 buffers with 1,062 endpoints left, the worst at the landing macros'
+read addresses, where a buffer would break setup.
+
+Detailed routing then read all 663,576 guides, assigned tracks to every net
+and began its first pass over the whole die again, and stopped ten minutes
+in on DRT-1231 at a register whose cell did not move. So the routed
+database's repair cannot carry the routing on here: its detailed route is a
+whole first pass (over an hour), and it stops on pin access. The final
+stage therefore still reads the routed database, and this stage stays out
+of the top's chain until its detailed route is mended (destroying the
+wires of each net that DRT-1231 names and running again is the known
+remedy).
