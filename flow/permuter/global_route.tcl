@@ -9,8 +9,11 @@ set_routing_layers -signal M2-M8 -clock $clock_layers
 # on M2 and 0.05 on M3, 509 gcells still overflowed after 20 rounds at the
 # landing pair of port 4 in the 54.5 um strip; with none, global routing
 # closed but detailed routing left 80,091 violations after its first pass,
-# two thirds on M2 and M3. The taller strip keeps that reserve for pin access.
-set layer_adjustments {M2 0.10 M3 0.05 M8 1.0}
+# two thirds on M2 and M3. On the taller strip that reserve closed with M5 at
+# 14% and M7 at 2% of their capacity, and the first pass still left 38,474,
+# 17,403 of them on M2. A larger reserve on M2 and M3 moves the long wires up
+# and closes with no overflow.
+set layer_adjustments {M2 0.35 M3 0.25 M8 1.0}
 
 # synthesis leaves one TIEHI for all 1,054 constant pins of the die (the
 # landing macros' write masks among them), a net that spans the strip; each
