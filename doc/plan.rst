@@ -583,10 +583,11 @@ pair every 10.8 um) join its pins. M8 and M9 carry no signals at the top, so
 each is a mesh of both rails: 1.6 um straps, one pair every 5.4 um, which
 covers 59% of each layer. The package's micro-bumps stand on a 50 um grid for
 each rail, the rails 25 um apart both ways. The first VDD bump stands at
-(18, 12) um, which gives VDD 32 bumps and VSS 28 on the 387.072 x 196.02 um
-die (an origin at 25 um gives VSS only 21) and leaves equal margins east and
-west. Each bump's 16 um pad feeds the M9 straps of its own rail that run
-under it.
+(28.5, 8) um, which gives VDD 32 bumps and VSS 28 on the 387.072 x 196.02 um
+die (an origin at 25 um gives VSS only 21). VDD's eight columns then reach
+the landing pairs at both ends of the strip, and its top row (y = 158 um)
+runs through the landing macros. Each bump's 16 um pad feeds the M9 straps
+of its own rail that run under it.
 
 The static drop is shared out as 1% inside the partition and 2% at the top.
 The top draws 369 mW at TT in the workload, about 16 mA a bump. Each landing

@@ -296,6 +296,33 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 after the initial routing of global route
      - 38,474 after the first pass
      - 62,914 cells, 10,268 um2
+   * - top, repair on the routed database (setup without buffer removal, hold), then its detailed route
+     - 2cdf065 (routed top of c3664a3)
+     - permuter
+     - eco, detailed route stopped by DRT-1231 ten minutes into a whole first pass
+     - core -67.0 before, -8.4 / -14.3 after 85 resizes and 3 buffers (extraction)
+     - core -39.5 at FF, 4 buffers, 1,062 endpoints left
+     - not read
+     - not read
+     - 979 cells new, resized or moved
+   * - top, new M8 and M9 mesh laid on the routed top of c3664a3, final, GDS and sign-off
+     - 2cdf065 mesh stage (routed top of c3664a3)
+     - permuter
+     - GDS; signoff run, SIGNOFF FAIL (20 checks passed; gatesim on a stale pending row, levels on the partition's older report)
+     - sign-off SS -63.3
+     - sign-off FF -132.8 (shift)
+     - 0 (global route)
+     - 38,474 after the first pass
+     - 62,914 cells, 10,268 um2; IR VDD 3.23%, VSS 3.64%
+   * - top from its grid stage: mesh, landing-macro straps, global-route reserve 0.35 / 0.25, one detailed-routing pass, final, GDS and sign-off
+     - e818d4d
+     - permuter
+     - GDS; signoff run, see runs/top_grid.rst
+     - core -59.1 / -4,229.5 at global route, -67.7 / -4,833.9 (flow final)
+     - core -34.1 at global route, -37.6 (flow final)
+     - 0 after the initial routing of global route
+     - 29,739 after the first pass
+     - 63,313 cells, 10,307 um2
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -7,8 +7,9 @@ import odb
 parser = argparse.ArgumentParser(description="micro-bump feed points of the top's grid, as [power] sources for signoff")
 parser.add_argument("odb", help="database with the top's power grid")
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail in um")
-parser.add_argument("--origin", type=float, nargs=2, default=[18.0, 12.0], help="first VDD bump in um")
-parser.add_argument("--offset", type=float, default=25.0, help="VSS bumps' offset from VDD's, both ways, in um")
+parser.add_argument("--origin", type=float, nargs=2, default=[28.5, 8.0], help="first bump of the first rail in um")
+parser.add_argument("--first", choices=["VDD", "VSS"], default="VDD", help="rail whose bumps start at the origin")
+parser.add_argument("--offset", type=float, default=25.0, help="the other rail's offset, both ways, in um")
 parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um, kept wholly inside the die")
 parser.add_argument("--step", type=float, default=1.6, help="spacing of the feed points along a strap in um")
 parser.add_argument("--layer", default="M9")
@@ -32,7 +33,8 @@ height = die.yMax() / scale
 # a pad feeds its own rail's straps wherever they run under it
 half = args.pad / 2
 lines = []
-for net, shift in (("VDD", 0.0), ("VSS", offset)):
+second = "VDD" if args.first == "VSS" else "VSS"
+for net, shift in ((args.first, 0.0), (second, offset)):
     supply = block.findNet(net)
     if supply is None:
         sys.exit(f"bumps: no {net} net in {args.odb}")
@@ -73,7 +75,7 @@ for net, shift in (("VDD", 0.0), ("VSS", offset)):
 
 # the generated lines run from the first rail's comment to the last rail's closing bracket
 config = Path(args.toml).read_text().split("\n")
-first = next((k for k, line in enumerate(config) if line.startswith("# VDD:")), None)
+first = next((k for k, line in enumerate(config) if line.startswith(("# VDD:", "# VSS:"))), None)
 if first is None:
     sys.exit(f"bumps: no generated sources in {args.toml}")
 last = first
