@@ -317,9 +317,9 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
    * - top from its grid stage: mesh, landing-macro straps, global-route reserve 0.35 / 0.25, one detailed-routing pass, final, GDS and sign-off
      - e818d4d
      - permuter
-     - GDS; signoff run, see runs/top_grid.rst
-     - core -59.1 / -4,229.5 at global route, -67.7 / -4,833.9 (flow final)
-     - core -34.1 at global route, -37.6 (flow final)
+     - GDS; signoff run, SIGNOFF FAIL (21 checks passed; levels on the partition's report, which its own run was writing, passed afterwards)
+     - core -59.1 / -4,229.5 at global route, -67.7 / -4,833.9 (flow final); sign-off SS -67.7
+     - core -34.1 at global route, -37.6 (flow final); sign-off FF -37.6, shift SS -73.2
      - 0 after the initial routing of global route
      - 29,739 after the first pass
      - 63,313 cells, 10,307 um2

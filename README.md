@@ -22,17 +22,21 @@ marks the router's remaining violations) and the placed partition
 from the routed database, and its full `signoff run` ends SIGNOFF PASS
 (27 checks pass, none pending). The top is routed, filled, extracted and
 streamed to GDS with the partition's layout, and its full `signoff run`
-has run: SIGNOFF FAIL with 22 checks passing and routing, drc, lvs, slack,
-clocks, electrical and ir failing. Its strip is 42 rows taller than the specification's
-56% starting utilization gives (46.4% at the start), since the strip at 56%
-did not route, and its detailed routing stops after one pass, which leaves
-38,474 violations (80,091 on the earlier strip), so its GDS is not clean.
-Every check that fails at the top stands in `signoff/pending` with its
-figure and cause.
+leaves routing, drc, lvs, slack, clocks, electrical and ir open, each a row
+of `signoff/pending` with its figure and cause. Its strip is 42 rows taller
+than the specification's 56% starting utilization gives (46.4% at the
+start), since the strip at 56% did not route, and its detailed routing
+stops after one pass, which leaves 29,739 violations, so its GDS is not
+clean.
 
-**RTL freeze.** The RTL of commit `85f50d0` is frozen: `rtl/` has not
-changed since, and a later change needs a reason from a report, a review or
-a failing test. The known miss in it is rule 3's abort-credit case (below).
+**RTL freeze.** The RTL of commit `85f50d0` is frozen. One change has been
+made since, for a failing sign-off check: four immediate assertions
+(`async_fifo`, `recv_fifo`, `rx_deframer`, `send_buffer`) judge only after
+their clock domain has seen its reset, since the top's gate-level
+simulation from random starts fired them before any reset
+(`runs/assertion_guards.rst`). The synthesised logic is unchanged. A later
+change needs a reason from a report, a review or a failing test. The known
+miss in the RTL is rule 3's abort-credit case (below).
 
 <img src="doc/images/link_port_route.png" width="120" alt="routed partition">
 
@@ -40,15 +44,16 @@ a failing test. The known miss in it is rule 3's abort-credit case (below).
 
 Partition figures come from the flow of commit `685433c`, which adds
 `-nordff` to its synthesis (the stage scripts are those of `e9a76aa`), and
-`signoff run signoff/link_port.toml --record` on its routed database
-(`runs/link_port_route.rst`, section "Synthesis without read registers").
-Top figures come from the stage scripts of `c3664a3` (the final report with
-the constraints of `d6a54d8`) run on the RTL of `85f50d0` with the
-signed-off partition's views, and from `signoff run signoff/permuter.toml
---record` and `make own-checks CHECKS_STAGE=final` on that routed top
-(`runs/top_strip.rst`). RTL figures are from `85f50d0` onwards, the RTL
-being unchanged; mutant figures come from the bench of `80eb4f1`
-(`runs/mutants.rst`).
+from `signoff run signoff/link_port.toml --record` on that routed database
+with the RTL of `304986e` (`runs/link_port_route.rst`, section "Synthesis
+without read registers"; `runs/assertion_guards.rst`). Top figures come from
+the stage scripts of `e818d4d` run from the grid stage on the floorplan and
+netlist of `c3664a3` (RTL of `85f50d0`, whose logic `304986e` keeps) with
+the signed-off partition's views, and from `signoff run
+signoff/permuter.toml --record` and `make own-checks CHECKS_STAGE=final` on
+that routed top (`runs/top_grid.rst`). RTL figures are from `304986e`;
+mutant figures come from the bench of `80eb4f1` and were the same on
+`304986e` (`runs/mutants.rst`).
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -66,29 +71,31 @@ being unchanged; mutant figures come from the bench of `80eb4f1`
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
 | Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
 | Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
-| Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 54.9% after routing | top floorplan, `make check-utilization` | open |
-| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 396.4 to 575.6 ps at SS over 25,434 sinks, both levels' registers; skew 179.2 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
-| Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.10 on M2 and 0.05 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 38,474 after the one pass that the flow runs (80,091 on the 54.54 um strip) | top route | open |
-| Top routed timing, core_clk setup SS / hold FF | 0 | -67.0 ps (273 endpoints) / -27.4 ps (169) | `signoff run` permuter, slack | open |
-| Top shift mode, hold / removal SS | 0 | -133 ps (199 endpoints) / -52 ps (14) | same | open |
-| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.3 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
+| Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 55.1% after routing | top floorplan, `make check-utilization` | open |
+| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
+| Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
+| Top detailed routing | 0 violations | 29,739 after the one pass that the flow runs (38,474 with the earlier reserve, 80,091 on the 54.54 um strip) | top route | open |
+| Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266) | `signoff run` permuter, slack | open |
+| Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
+| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
+| Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains (24 of them through the partitions), 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 3.8 ps (SS) and 2.8 ps (FF); RX spread 51.3 ps (SS) and 26.2 ps (FF) | `make check-lanes` (flat) | met |
-| Flat timing, routed top with the routed partition | 0 | func SS setup -55.1 ps (136 endpoints), SS hold -129.3 ps, FF hold -73.4 ps (1,586); shift hold -51.2 ps (SS), -58.9 ps (FF) | `make check-flat-timing` | open |
-| Top IR drop per rail | at most 2% | VDD 6.59%, VSS 11.64% (static, at the 32 and 21 bump points) | `signoff run` permuter, ir | open |
-| SLVT share | at most 32% of cells | 8.2% (19,957 of 243,010) | `make check-slvt` | met |
-| Whole design | about 202,000 placed cells | 243,010 (8 x 22,512 + 62,914, routed) | flow | recorded |
+| Flat timing, routed top with the routed partition | 0 | func SS setup -64.9 ps (22 endpoints), SS hold -145.2 ps, FF hold -73.2 ps (2,057); shift hold -46.1 ps (SS), -43.0 ps (FF) | `make check-flat-timing` | open |
+| Top IR drop per rail | at most 2% | VDD 1.92%, VSS 2.37% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro | `signoff run --only ir` permuter with the committed bumps (the full run's bumps gave 2.05% and 2.50%) | VDD met, VSS open |
+| SLVT share | at most 32% of cells | 8.3% (20,112 of 243,409) | `make check-slvt` | met |
+| Whole design | about 202,000 placed cells | 243,409 (8 x 22,512 + 63,313, routed) | flow | recorded |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Top power, TT, the eight partitions included | none set | 369 mW (an estimate: typical-only SRAM views) | `signoff run` permuter, power | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS; permuter SIGNOFF FAIL, 22 checks pass (routing, drc, lvs, slack, clocks, electrical and ir fail, each now a row of `signoff/pending`) | `runs/signoff.csv` | link_port met, permuter open |
+| Top power, TT, the eight partitions included | none set | 368 mW (an estimate: typical-only SRAM views) | `signoff run --only ir` permuter (the full run counted the partitions at no power, 149 mW) | recorded |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks); permuter SIGNOFF FAIL with 21 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (rows of `signoff/pending`), and levels failed because the partition's own run was still writing its report when the top's began (it passed in a `--only levels` run afterwards) | `runs/signoff.csv`, `runs/top_grid.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, the interface and the review table; the reference
   model and golden frames; the Murphi models (`make model`, outside CI);
-- the RTL of both levels, frozen at `85f50d0`; the bench, ten runs passing,
-  with coverage and mutants in CI; the TX launch proof (`make tx-proof`);
+- the RTL of both levels, frozen at `85f50d0` with the assertion guards of
+  `304986e`; the bench, ten runs passing, with coverage and mutants in CI;
+  the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS, its views one corner a session from the routed
   database, and its full sign-off run, SIGNOFF PASS, recorded in
@@ -98,40 +105,46 @@ Closed:
   balanced against the ungated registers, the landing macros' write clocks
   ahead of the registers and their read clocks at the registers' mean; the
   shift-mode stage (scan_clk trunk, the bus mux's delay chain and hold
-  repair) ahead of global routing; global routing with no overflow;
-- the top's full sign-off run, recorded in `runs/signoff.csv`, and the
-  project's own checks on the routed top (`scripts/checks.mk`), each seen
-  to fail on a bad input. The sign-off run's gatesim passed with the
-  partition's routed netlist named as its simulation model; the committed
-  configuration does not name it (the design check wants the file before
-  any build), so gatesim stands in `signoff/pending`.
+  repair) ahead of global routing; global routing with no overflow; a power
+  grid with an M8 and M9 mesh, straps of its own over each landing macro
+  and the bumps' pads as feed points (`doc/plan.rst`, section "Power grid");
+- the top's full sign-off run, recorded in `runs/signoff.csv`, in which
+  gatesim passes with the partition simulated as its RTL, and the project's
+  own checks on the routed top (`scripts/checks.mk`), each seen to fail on a
+  bad input, among them the scan shift through all 28 of the top's chains
+  and the three of the partition.
 
 Open (each failing check is a row of `signoff/pending`):
 - Top detailed routing: the flow stops after the router's first pass, which
-  leaves 38,474 violations spread evenly over the strip (M2 end-of-line
-  keep-outs and shorts above all). The partition cleared a first pass of
-  6,599 in five more passes; the top's later passes were not run, so the
-  top's GDS fails DRC and the trace of its wiring finds 1,858 shorts.
+  leaves 29,739 violations over the strip (M2 end-of-line keep-outs and
+  shorts above all). The partition cleared a first pass of 6,599 in five
+  more passes; the top's later passes were not run, since a second pass took
+  about 110 minutes on the earlier strip, so the top's GDS fails DRC and the
+  trace of its wiring finds 1,457 shorts.
 - Top utilization: 46.4% at the start against the specification's 56%,
   since the strip is 42 rows taller to route (`doc/plan.rst`, section
   "Floorplan").
-- Top timing after routing: core_clk setup -67 ps and hold -27 ps at
-  sign-off, shift-mode hold -133 ps; no repair ran after routing (the
-  `eco-permuter` stage exists but was not run on the top).
+- Top timing after routing: core_clk setup -67.7 ps and hold -37.6 ps at
+  sign-off, shift-mode hold -73.2 ps. Setup repair on the extraction
+  reached -8.4 ps, but the repair stage's detailed route reroutes the whole
+  die and stops on DRT-1231 (`runs/top_eco.rst`), so the routed top has no
+  repair after routing.
 - The TX window at the top's pins, read through the partition's timing
-  view, misses by 10.6 ps (setup) and 13.3 ps (hold) at SS, because the
+  view, misses by 10.6 ps (setup) and 13.2 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
-  partition's own run takes off as common path (+4.1 / +1.9 ps there).
-- Top IR drop (6.6% on VDD, 11.6% on VSS against 2%): the top's grid and its bump sources have not
-  been designed for the 370 mW that sign-off's power check gives.
-- The scan-shift check traces the top's chains through the top's own
-  registers only; the 24 chains that pass through the partitions stop at
-  their scan_in pins, so the top's shift simulation does not run (the
-  partition's own three chains pass).
-- Gate-level simulation of the top with the partition as its RTL fails
-  from every random start at 0 ns, on an assertion in `recv_fifo` that a
-  random start fires before the reset acts; with the partition's routed
-  netlist as its model all 20 items passed.
+  partition's own run takes off as common path (+4.1 / +1.9 ps there,
+  +4.8 / +2.3 ps in flat timing).
+- core_clk skew across the levels, 188.3 ps against 100 ps: the registers
+  behind the top's clock gates arrive up to 140 ps after the partitions'.
+  Clock slew over 60 ps on 10 of the top's register clock pins, and data
+  slew over 0.32 ns on 47 pins, with no repair after routing.
+- Top IR drop on VSS, 2.37% against 2% (VDD 1.92%), at port 0's upper
+  landing macro, which draws 7.6 mW by the kit's typical-only view (the
+  specification budgets 1.5 mW).
+- The recorded top was built stage by stage with the committed scripts in
+  a folder of its own, from the grid stage on, on the floorplan and
+  netlist of an earlier run; `make all` rebuilds the whole chain from the
+  committed files, which has not been run end to end for the top.
 - Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
   partition's `port_control` already holds; `make bench-misses` runs
   `+test=protocol +rule=3`, which fails with one error.
@@ -152,6 +165,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3 with pytest.
 | `make all`, `make signoff` | both levels to GDS and their views; then `signoff run` at each level and the own checks |
 | `make place-link_port`, `make place-permuter` | the flow through placement of one level; every stage saves a database in `build/flow/LEVEL/` |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
+| `make bumps` | the bump feed points of the top's IR check, written into `signoff/permuter.toml` from the grid database |
 | `make bench-misses` | the bench's listed misses, each expected to fail, with their errors |
 | `make own-checks CHECKS_STAGE=final` | the project's own checks on the routed levels: utilization, SLVT share, clock insertion and skew, lane tables, flat timing, the reset simulation and the scan shift |
 
