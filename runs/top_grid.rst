@@ -86,17 +86,51 @@ The top was run again from its grid stage on the floorplan of
    * - cells, area
      - 62,914, 10,268 um2
      - 63,313, 10,307 um2
-   * - sign-off ir, VDD / VSS, first VDD bump at (18, 12) um
-     - 6.59 / 11.64% (first VDD bump at (25, 25) um, one point a bump)
-     - 2.05 / 2.50%
+   * - sign-off ir, VDD / VSS
+     - 6.59 / 11.64% (first VDD bump at (25, 25) um, one point a bump,
+       369 mW)
+     - 1.92 / 2.37% (committed bumps, 368 mW, ``--only ir``)
 
-``signoff run`` on this top ended as below. Gatesim passed with the
-partition simulated as its RTL, and the partition's own run on the guarded
-RTL ended SIGNOFF PASS (27 checks).
+``signoff run signoff/permuter.toml --record`` on this top ended:
 
 .. code-block:: text
 
-   VERDICT_LINE
+   SIGNOFF FAIL permuter (not signed off): 21 passed; failed: levels; open: routing,
+   ir, drc, lvs, slack, clocks, electrical
+   FAIL  levels  fail link_port: no run of its own has judged this GDS
+
+The partition's own sign-off run on the guarded RTL had started five minutes
+before the top's and emptied its report folder, so the top's run found no
+report of the partition. That run ended SIGNOFF PASS (27 checks) on the
+same GDS, and ``signoff run ... --only levels`` afterwards passed. For the
+same reason the top's power check counted the eight partitions at no power
+(149 mW in all against 369 mW), so the full run's IR figures (2.05% and
+2.50% with the first VDD bump at (18, 12) um) are too low and are not used.
+Gatesim passed with the partition simulated as its RTL. Every other figure
+of the run stands.
+
+Own checks
+----------
+
+``make own-checks CHECKS_STAGE=final`` on this top and the signed-off
+partition (excerpts in ``runs/excerpts/``):
+
+.. code-block:: text
+
+   permuter   cells  67004  10414.4 um2, macros  3745.3 um2, own area  25709.3 um2:  55.1%, target 56%  FAIL
+   all          20112 SLVT of  243409 cells:   8.3%, limit 32%  ok
+   core_clk      25434     384.5     572.9   188.3  595/100   u_landing4.g_frame[3].u_addr.q[24]$_DFF_P_/CLK  FAIL
+   check-lanes: every port within its window and spread
+   core_clk     setup     -64.9      -556.0      22       -67.7        37.2      (func, slow)
+   core_clk     hold     -145.2    -45465.5    1797       -37.6         3.7      (func, slow)
+   scan_clk     hold      -46.1     -1151.7     115           -        -0.6      (shift, slow)
+   final: RESET SIM PASS
+   permuter: SCAN SHIFT PASS: 28 chains, 256 bits each
+
+The scan trace now follows each chain through the partitions: chains 4 to
+27 of the top run through ``u_port0`` to ``u_port7`` (1,414, 1,081 and 2,004
+registers for the partition's chains 0, 1 and 2), and all 28 are shifted and
+checked at their scan outputs.
 
 Bump placement
 --------------
@@ -104,9 +138,9 @@ Bump placement
 The rails' bumps stand on one 25 um lattice, so in the 387 um die one rail
 gets eight columns and the other seven, and the landing pairs sit at the
 east end of each partition (the last pair 4 um from the east edge). The
-worst drops were at the end pairs on the rail whose column lay far from
-them. Two more placements were judged by ``signoff run --only ir`` on the
-same database:
+worst drops were at the end pairs. Placements were judged by ``signoff run
+--only ir`` on the same database, each with the partitions' power from
+their own run (368 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +149,18 @@ same database:
      - VDD
      - VSS
      - Worst
-   * - (18, 12) um, VDD (the full run)
-     - 2.05%
-     - 2.50%
-     - VSS at port 7's upper macro, 36 um from a VSS column
-   * - (18, 12) um, VSS
-     - 2.82%
-     - 1.94%
-     - VDD at port 7's upper macro
+   * - (18, 12) um, VDD
+     - 2.09%
+     - 2.61%
+     - VSS at port 7's upper macro (18.3 mV), 36 um from a VSS column
    * - (28.5, 8) um, VDD
      - 1.92%
      - 2.37%
      - VSS at port 0's upper macro (16.6 mV); away from the macros 11.2 and
        10.8 mV
 
-The last is the committed placement. VSS stays 0.37 points over the 2%
-share of the top, at a landing macro that draws 7.6 mW by its typical-only
-view against the specification's 1.5 mW.
+A third placement, the first VSS bump at (18, 12) um, was run while the
+partition's report was missing (149 mW) and gave VDD 2.82% and VSS 1.94%;
+it is not comparable. The last row is the committed placement. VSS stays
+0.37 points over the top's 2% share, at a landing macro that draws 7.6 mW by
+its typical-only view against the specification's 1.5 mW.
