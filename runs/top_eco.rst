@@ -51,3 +51,34 @@ stage therefore still reads the routed database, and this stage stays out
 of the top's chain until its detailed route is mended (destroying the
 wires of each net that DRT-1231 names and running again is the known
 remedy).
+
+Hold repair with the macro pins set aside
+-----------------------------------------
+
+Hold repair was tried again, alone and with one thread, on the routed top
+of ``e818d4d`` (``runs/top_grid.rst``) with its extraction, the functional
+constraints and the landing macros' data and address inputs under a
+temporary ``set_false_path -hold``:
+
+.. code-block:: text
+
+   worst slack min -57.8
+   [INFO RSZ-0046] Found 904 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 461 hold buffers.
+   worst slack min 10.0
+   worst slack max -67.7
+
+Both corners were loaded, so the minimum slacks are over SS and FF (the
+worst, -57.8 ps, at a scan input). The endpoint report of
+``report_checks`` listed 253 violating endpoints (repair counts 904 by its
+own measure): 154 scan inputs, 56 macro inputs and 43 register data inputs,
+the packer's holding registers above all. With the macro pins out of the
+way, repair reached its 10 ps margin on every register with 461 buffers,
+and the worst setup slack stayed at -67.7 ps. The stage's hold repair on a
+routed database now runs twice: first with the macro inputs set aside, then
+on everything, so that the macro pins can no longer stop the rest. The
+database of this trial was not routed or kept.
+
+The routed database's detailed route now also catches DRT-1231, takes the
+wires off every net of the named cell and routes again, up to six times.
+It has not yet met the error.

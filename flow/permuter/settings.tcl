@@ -82,6 +82,24 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       # their pins crowded the strip; hold repair may use the delay cells.
       set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
       unset_dont_use $delay_cells
+
+      # On the routed top the landing macros' address pins lead the hold
+      # misses, and a buffer there breaks setup, so repair stopped after four
+      # buffers with 1,062 endpoints left. The registers are repaired first,
+      # with the macro pins set aside, and the macro pins after.
+      if {$::env(FLOW_STAGE) eq "eco"} {
+        set macro_pins {}
+        foreach pin [get_pins -of_objects [get_cells -hierarchical *u_sram.u_*] -filter "direction == input"] {
+          if {![string match *clk [get_full_name $pin]]} {
+            lappend macro_pins $pin
+          }
+        }
+        set_false_path -hold -to $macro_pins
+        if {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
+          puts "repair_timing: $message"
+        }
+        unset_path_exceptions -hold -to $macro_pins
+      }
       if {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
         puts "repair_timing: $message"
       }

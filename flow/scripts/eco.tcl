@@ -112,7 +112,33 @@ if {$incremental} {
 }
 
 if {$routed} {
-  detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  # The router can stop with DRT-1231 on a pin that the stage did not touch,
+  # whose old wire no longer reaches an access point. Its nets are then routed
+  # afresh and the route is run again.
+  set log $build/logs/$stage.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+      break
+    }
+    set source [open $log]
+    set text [read $source]
+    close $source
+    if {$message ne "DRT-1231" || $attempt == 6 ||
+        ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text match pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: routing again without the wires of [$inst getName] (attempt $attempt)"
+  }
   check_antennas -report_file $reports/$stage.antennas.txt
   source $::env(FLOW_DIR)/scripts/fill.tcl
 } else {
