@@ -28,7 +28,7 @@ permuter,hold_slack_ns,-0.087568
 permuter,max_delays_ns,12.909
 permuter,multicycles,-1
 permuter,period_ns,0.909
-permuter,power_mw,148.977
+permuter,power_mw,368.331
 permuter,setup_slack_ns,-0.067706
 permuter,synth_cells,48165
 permuter,timed_endpoints,73317

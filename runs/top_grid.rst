@@ -109,6 +109,25 @@ same reason the top's power check counted the eight partitions at no power
 Gatesim passed with the partition simulated as its RTL. Every other figure
 of the run stands.
 
+The full run was repeated on the same top, with the committed bumps, the
+pending rows of ``be240f5`` and the partition's report in place, on four
+cores beside a detailed route of ten threads (2 h 12 min):
+
+.. code-block:: text
+
+   SIGNOFF OPEN permuter (not signed off): 22 passed; open: routing, ir, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  levels       1 of 1 items passed
+   OPEN  ir           fail drop/VSS: 2.3747 % (at most 2), 16.6 mV at u_landing0.u_sram.u_high
+   OPEN  slack        fail hold/func/SS: -0.057777 ns, ... to u_landing1.g_frame[6].u_addr.q[5]$_DFF_P_/SI;
+                      10 of 34102 endpoints miss
+   figures: ... power_mw=368.33 ... setup_slack_ns=-0.067706 hold_slack_ns=-0.087568
+
+Every open check is a row of ``signoff/pending``. Power now counts the
+partitions (368 mW), and the IR figures equal those of the ``--only ir``
+runs. The run also shows hold at SS and TT, -57.8 ps (10 endpoints) and
+-44.2 ps (47), at scan inputs behind the clock gates.
+
 Own checks
 ----------
 
