@@ -113,6 +113,63 @@ proc balance_gates {} {
   }
 }
 
+# A balance cell can overshoot: on the routed top eight gates whose chains
+# were sized at 18 ps a cell came 60 to 100 ps after the registers' mean, and
+# with them the worst skew across the levels. Behind each gate that is late
+# by more than the tolerance, the chain loses its last cell, measured again
+# each round.
+proc trim_late_gates {} {
+  global balance_tolerance
+  set block [ord::get_db_block]
+  set mux_net [[[$block findInst u_core_mux.u_mux] findITerm Y] getNet]
+  set all [branch_sinks $mux_net]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        set sinks [branch_sinks $output]
+        if {[llength $sinks]} {
+          lappend gates $inst $sinks
+        }
+      }
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    mean_clock_arrival core_clk slow
+    set reference [branch_mean $all]
+    set removed 0
+    foreach {inst sinks} $gates {
+      if {[branch_mean $sinks] - $reference <= $balance_tolerance} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set delayed [$clock_pin getNet]
+      set driver [$delayed getFirstOutput]
+      if {$driver eq "NULL" || ![string match *_balance_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set feed [[$cell findITerm A] getNet]
+      foreach iterm [$delayed getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+      incr removed
+    }
+    puts [format "clock tree: trim round %d, registers at %.1f ps, %d cells taken from late gates" \
+      $round $reference $removed]
+    if {!$removed} {
+      break
+    }
+  }
+}
+
 # once the register tree is built: the clock gates' branches, the
 # partitions' trunk, then a common delay ahead of whichever side is early,
 # then a trim at each early partition
@@ -167,6 +224,7 @@ proc level_after_tree {} {
       [dict get $found $pin] [dict get $found top] [expr {[dict exists $added $pin] ? [dict get $added $pin] : 0}]]
   }
   hang_macro_clocks
+  trim_late_gates
 }
 
 # landing macros' clocks: the macros need 50 ps of hold, and the data from
