@@ -19,16 +19,16 @@ partitions as their timing views:
      - 415.0
      - 518.6
    * - global route
-     - 177.2 (all sinks)
+     - 401.7
      - 428.0
      - 542.0
    * - final (extracted)
-     - 186.3 (all sinks)
-     - 415.8
+     - 373.9
+     - 415.9
      - 536.2
 
-The 188 registers later than 480 ps at the end were already late at the
-tree stage (507 ps on average there), so routing is not the cause. They
+The same 188 registers are later than 480 ps at all three stages (507 ps
+on average at the tree stage), so routing is not the cause. They
 sit behind eight clock gates, each 26, 21 or 16 registers
 (``u_landing2``, ``u_landing3``, ``u_landing4`` and ``u_landing5`` frame
 address gates, ``u_offsets.g_base[0]`` and ``[7]``, ``u_packer.g_slot[50]``),
