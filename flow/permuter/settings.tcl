@@ -2,13 +2,12 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Detailed routing of the top does not converge within a working day: on
-# the 54.5 um strip the first pass took 69 minutes with 10 threads and left
-# 80,091 violations, and the second about 110 minutes for 44,736. The stage
-# stops after its first pass (the router counts from 0) so that extraction,
-# GDS and the sign-off run on the routed database, and its violations are
-# reported.
-set route_iterations 0
+# Detailed routing of the top runs to the router's end, as at the
+# partition. With the routing reserve of the global-route stage its passes
+# take 45 to 70 minutes each with ten threads and cut the violations from
+# 29,739 to 7,271, 5,575 and 947 (runs/top_route_passes.rst), so the stage
+# takes several hours; the router keeps nothing if it is stopped.
+set route_iterations 64
 
 # floorplan: at 56% the strip did not route. The first pass of detailed
 # routing left 80,091 violations, four times the partition's count per cell,
