@@ -25,9 +25,11 @@ streamed to GDS with the partition's layout, and its full `signoff run`
 leaves routing, drc, lvs, slack, clocks, electrical and ir open, each a row
 of `signoff/pending` with its figure and cause. Its strip is 42 rows taller
 than the specification's 56% starting utilization gives (46.4% at the
-start), since the strip at 56% did not route, and its detailed routing
-stops after one pass, which leaves 29,739 violations, so its GDS is not
-clean.
+start), since the strip at 56% did not route. The recorded top was routed
+with one pass of the detailed router, which leaves 29,739 violations, so
+its GDS is not clean. The route stage now runs the router to its end; a run
+of it converged to 456 violations after five passes (about four hours) but
+was not finished, so no routed top of the current scripts exists yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. One change has been
 made since, for a failing sign-off check: four immediate assertions
@@ -74,7 +76,7 @@ mutant figures come from the bench of `80eb4f1` and were the same on
 | Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 55.1% after routing | top floorplan, `make check-utilization` | open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass that the flow runs (38,474 with the earlier reserve, 80,091 on the 54.54 um strip) | top route | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 456 after five passes on the same global routes, run not finished | top route | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
@@ -115,35 +117,44 @@ Closed:
   and the three of the partition.
 
 Open (each failing check is a row of `signoff/pending`):
-- Top detailed routing: the flow stops after the router's first pass, which
-  leaves 29,739 violations over the strip (M2 end-of-line keep-outs and
-  shorts above all). The partition cleared a first pass of 6,599 in five
-  more passes; the top's later passes were not run, since a second pass took
-  about 110 minutes on the earlier strip, so the top's GDS fails DRC and the
-  trace of its wiring finds 1,457 shorts.
+- Top detailed routing: the recorded top stops after the router's first
+  pass, which leaves 29,739 violations over the strip (M2 end-of-line
+  keep-outs and shorts above all), so its GDS fails DRC and the trace of its
+  wiring finds 1,457 shorts. The route stage now runs the router to its
+  end. On the same global routes the later passes left 7,271, 5,575, 947
+  and 456 violations, 40 to 70 minutes each, and that run was not finished
+  (`runs/top_route_passes.rst`).
 - Top utilization: 46.4% at the start against the specification's 56%,
   since the strip is 42 rows taller to route (`doc/plan.rst`, section
   "Floorplan").
 - Top timing after routing: core_clk setup -67.7 ps and hold -37.6 ps at
-  sign-off, shift-mode hold -73.2 ps. Setup repair on the extraction
-  reached -8.4 ps, but the repair stage's detailed route reroutes the whole
-  die and stops on DRT-1231 (`runs/top_eco.rst`), so the routed top has no
-  repair after routing.
+  sign-off (-57.8 ps at SS), shift-mode hold -73.2 ps. The routed top has
+  no repair after routing. On its extraction, setup repair reached -8.4 ps,
+  and hold repair, with the landing macros' inputs set aside in a first
+  pass, reached its 10 ps margin on every register with 461 buffers
+  (`runs/top_eco.rst`). The repair stage's detailed route needs a routed
+  database without violations, or it reroutes the whole die; it now retries
+  after DRT-1231 without the named cell's wires, which has not been run.
 - The TX window at the top's pins, read through the partition's timing
   view, misses by 10.6 ps (setup) and 13.2 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
   partition's own run takes off as common path (+4.1 / +1.9 ps there,
   +4.8 / +2.3 ps in flat timing).
 - core_clk skew across the levels, 188.3 ps against 100 ps: the registers
-  behind the top's clock gates arrive up to 140 ps after the partitions'.
+  behind eight of the top's clock gates arrive up to 140 ps after the
+  partitions', behind balance cells that overshot. The tree stage now takes
+  cells off such chains, which brought the latest top register from 518.6
+  to 470.9 ps at the tree stage (`runs/top_gate_trim.rst`); no top has been
+  routed with it.
   Clock slew over 60 ps on 10 of the top's register clock pins, and data
   slew over 0.32 ns on 47 pins, with no repair after routing.
 - Top IR drop on VSS, 2.37% against 2% (VDD 1.92%), at port 0's upper
   landing macro, which draws 7.6 mW by the kit's typical-only view (the
   specification budgets 1.5 mW).
-- The recorded top was built stage by stage with the committed scripts in
-  a folder of its own, from the grid stage on, on the floorplan and
-  netlist of an earlier run; `make all` rebuilds the whole chain from the
+- The recorded top was built stage by stage with the scripts of `e818d4d`
+  in a folder of its own, from the grid stage on, on the floorplan and
+  netlist of an earlier run. The later changes to the tree, route and
+  repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
   committed files, which has not been run end to end for the top.
 - Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
   partition's `port_control` already holds; `make bench-misses` runs
