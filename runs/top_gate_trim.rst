@@ -72,6 +72,35 @@ was run again on the same placed database (``place.odb`` of
      - -49.8
 
 The latest top register came 47.7 ps earlier, and the top's own spread fell
-from 123 to 87 ps at the tree stage. The change has been judged at the tree
-stage only: no top has yet been routed with it, so the skew across the
-levels after routing is not known.
+from 123 to 87 ps at the tree stage. The shift stage and global routing
+followed with the committed scripts, and the arrivals were read again on
+the global routes:
+
+.. list-table:: Global route, same placement
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the trim
+   * - top registers, min / median / max at SS (ps)
+     - 401.7 / 428.0 / 542.0
+     - 385.5 / 431.3 / 480.7
+   * - registers later than 480 ps
+     - 188
+     - 2
+   * - partitions' core_clk pins at SS (ps)
+     - 177.2 to 182.5
+     - 175.6 to 197.1
+   * - core_clk setup WNS / TNS at SS (ps)
+     - -59.1 / -4,229.5 (276)
+     - -55.8 / -3,846.4 (256)
+   * - core_clk hold WNS at FF (ps)
+     - -34.1 (146)
+     - -44.4 (105)
+   * - global-route overflow
+     - 0
+     - 0
+
+Hold is 10 ps worse at its worst endpoint, with fewer endpoints failing,
+and the partitions' pins spread 15 ps wider. No top has yet been routed
+with the change, so the skew across the levels after routing is not known.
