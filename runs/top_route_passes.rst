@@ -34,15 +34,19 @@ sign-off run of four cores beside it for the first two hours:
      - 456
      - 41
      - 1:43
+   * - 5
+     - 224
+     - 31
+     - 0:49
 
 The first pass gives the same count as with six threads. The routing
-converges, though slowly: each pass takes 40 to 70 minutes, and from the
-fourth on the router keeps only two or three cores busy, since the few
-windows that still hold violations set the pace. The run was still in its
-sixth pass when the working time ran out, and the router writes nothing
-until it ends, so no database of it was kept and none of its figures reach
-the sign-off.
+converges, though slowly: each pass takes 30 to 70 minutes, and from the
+fourth on the router keeps only one to three cores busy, since the few
+windows that still hold violations set the pace. The run was in its
+seventh pass (pass 6) when it had to be stopped, and the router writes
+nothing until it ends, so no database of it was kept and none of its
+figures reach the sign-off.
 
 The route stage of the top now runs the router to its end, as the
-partition's does. A full top route therefore takes more than four hours,
+partition's does. A full top route therefore takes more than five hours,
 which a run must plan for from its start.

@@ -28,7 +28,7 @@ than the specification's 56% starting utilization gives (46.4% at the
 start), since the strip at 56% did not route. The recorded top was routed
 with one pass of the detailed router, which leaves 29,739 violations, so
 its GDS is not clean. The route stage now runs the router to its end; a run
-of it converged to 456 violations after five passes (about four hours) but
+of it came down to 224 violations after six passes (about five hours) but
 was not finished, so no routed top of the current scripts exists yet.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. One change has been
@@ -76,7 +76,7 @@ mutant figures come from the bench of `80eb4f1` and were the same on
 | Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 55.1% after routing | top floorplan, `make check-utilization` | open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 456 after five passes on the same global routes, run not finished | top route | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished | top route | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
@@ -121,8 +121,8 @@ Open (each failing check is a row of `signoff/pending`):
   pass, which leaves 29,739 violations over the strip (M2 end-of-line
   keep-outs and shorts above all), so its GDS fails DRC and the trace of its
   wiring finds 1,457 shorts. The route stage now runs the router to its
-  end. On the same global routes the later passes left 7,271, 5,575, 947
-  and 456 violations, 40 to 70 minutes each, and that run was not finished
+  end. On the same global routes the later passes left 7,271, 5,575, 947,
+  456 and 224 violations, 30 to 70 minutes each, and that run was not finished
   (`runs/top_route_passes.rst`).
 - Top utilization: 46.4% at the start against the specification's 56%,
   since the strip is 42 rows taller to route (`doc/plan.rst`, section
