@@ -323,6 +323,42 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 after the initial routing of global route
      - 29,739 after the first pass
      - 63,313 cells, 10,307 um2
+   * - top of e818d4d, full sign-off repeated with the partition's report in place
+     - be240f5 pending rows (routed top of e818d4d)
+     - permuter
+     - signoff run, SIGNOFF OPEN (22 checks passed)
+     - sign-off SS -67.7
+     - sign-off FF -37.6, SS -57.8 (10), shift SS -73.2
+     - 0 (global route)
+     - 29,739 after the first pass
+     - 63,313 cells, 10,307 um2; power 368 mW; IR VDD 1.92%, VSS 2.37%
+   * - top, hold repair on the extraction with the macro inputs set aside (trial, not routed)
+     - be240f5 (routed top of e818d4d)
+     - permuter
+     - hold repair on the extraction
+     - -67.7 before and after
+     - -57.8 before, +10.0 after 461 buffers (macro inputs excluded)
+     - not run
+     - not run
+     - not kept
+   * - top, detailed route to the router's end on the global routes of e818d4d
+     - c1f9f67 route stage
+     - permuter
+     - detailed route, stopped in pass 6
+     - not read
+     - not read
+     - 0 (global route)
+     - 29,739, 7,271, 5,575, 947, 456, 224 after passes 0 to 5
+     - not kept
+   * - top, tree stage with late clock gates trimmed, shift stage and global route
+     - ffea31a
+     - permuter
+     - global route
+     - core -43.8 / -477.3 (tree stage), -55.8 / -3,846.4 (global route)
+     - core -49.8 (tree stage), -44.4 (global route)
+     - 0 (global route)
+     - not run
+     - not read; top registers at SS 384.4 to 470.9 ps (tree stage), 385.5 to 480.7 ps (global route)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.
