@@ -10,8 +10,8 @@ top_supply_layer = "M6"
 [limits]
 ir_drop_pct = 1.0
 
-[power]
-macro_mw = { fakeregfile_128x64 = 1.5 }
+# SRAM power: the kit's typical view already charges each macro's two clock pins about 6 mW,
+# above the 1.5 mW per macro that the specification takes, so no power is added to it
 
 [[timing.clock]]
 name = ["core_clk"]
@@ -42,3 +42,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline that 62% starting utilization gives: 48.384 x 129.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 6300

@@ -9,8 +9,8 @@ top_layer = "M7"
 [limits]
 ir_drop_pct = 2.0
 
-[power]
-macro_mw = { fakeregfile_64x64 = 1.5 }
+# SRAM power: the kit's typical view already charges each macro's two clock pins about 6 mW at
+# core_clk, above the 1.5 mW per macro that the specification takes, so no power is added to it
 
 # functional clocks, mutually asynchronous
 [[timing.clock]]
@@ -121,3 +121,9 @@ min = 128
 [[goal]]
 figure = "bench_max_release_to_credit_cycles"
 max = 12
+
+# outline that the starting utilization gives: 62% in each partition (48.384 x 129.6 um) and 56% in
+# the top's own area, at the frozen RTL's synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 71500
