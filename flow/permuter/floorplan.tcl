@@ -84,6 +84,9 @@ foreach inst [$block getInsts] {
   }
   set centre [expr {$port * ($partition_width + $channel) + 0.75 * $partition_width}]
   set y [expr {$strip_bottom + ($strip - $top_margin - $macro_height) / 2}]
+  if {$landing_row eq "north"} {
+    set y [expr {$height - $top_margin - $macro_height}]
+  }
   if {$half eq "low"} {
     place_macro -macro_name [$inst getName] -location [list [expr {$centre - $macro_width}] $y] -orientation R0
   } else {
@@ -141,17 +144,27 @@ for {set port 0} {$port < $partitions} {incr port} {
   set data [bus wr${port}_data*]
   set names [concat [lrange $data 0 63] [bus wr${port}_valid] [bus wr${port}_ready] [bus wr${port}_addr*] \
     [lrange $data 64 end]]
+  # over a pair flush with the north edge only M5 reaches the pins
+  set layers [expr {$landing_row eq "north" ? "M5" : "M5 M3"}]
   lappend groups [list $names [expr {$port * ($partition_width + $channel) + 0.75 * $partition_width}] \
-    [expr {2 * $macro_width + 2.0}]]
+    [expr {2 * $macro_width + 2.0}] $layers]
 }
-set ingress [concat [bus route_*] [bus row0_*]]
+set routing_list [bus route_*]
+if {$routing_list_pins eq "west"} {
+  lappend groups [list $routing_list [expr {$pin_pitch * ([llength $test] + [llength $routing_list] / 2) + 2.0}]]
+  set routing_list {}
+}
+set ingress [concat $routing_list [bus row0_*]]
 set ingress [concat $ingress core_clk core_rst_n [bus row1_*]]
 lappend groups [list $ingress [expr {$width / 2}]]
 
 set placed_north {}
 set edge 1.0
 foreach group [lsort -real -index 1 $groups] {
-  lassign $group names centre span
+  lassign $group names centre span layers
+  if {$layers eq ""} {
+    set layers {M5 M3}
+  }
   set span [expr {max($pin_pitch * [llength $names], $span eq "" ? 0.0 : $span)}]
   set from [expr {max($edge, $centre - $span / 2)}]
   set to [expr {$from + $span}]
@@ -159,7 +172,7 @@ foreach group [lsort -real -index 1 $groups] {
     error "pins: the north edge is full at [lindex $names 0]"
   }
   # a row whose last track falls in a strap's keep-out is stretched a little
-  while {[catch {place_pin_row $names {M5 M3} $from $to $height} message]} {
+  while {[catch {place_pin_row $names $layers $from $to $height} message]} {
     if {$to > $from + $span + 2.0} {
       error $message
     }

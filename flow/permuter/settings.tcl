@@ -16,6 +16,14 @@ set route_iterations 64
 # 43% more east-west tracks at the cost of 6% of the die.
 set top_routing_rows 42
 
+# floorplan trials at the specification's 56% (runs/top_outline.rst): padding
+# in sites on each side of every cell at each legalization, the landing pairs'
+# row in the strip (middle or north, the north one under the write-port pins),
+# and the routing-list pins at the centre or beside the AHB-Lite group
+set cell_padding 0
+set landing_row middle
+set routing_list_pins centre
+
 # placement headroom over the densest feasible spread
 set density_margin 0.10
 

@@ -79,6 +79,9 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/$level/settings.tcl
+if {[info exists cell_padding] && $cell_padding > 0} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
 if {[llength [$block getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
