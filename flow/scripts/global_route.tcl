@@ -29,8 +29,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # every input reaches its logic through a buffer or inverter, clocks aside.
 # After repair, hold buffers serve most ports, so only the bare ones get a
-# buffer at the pin. A fixed instance, such as a hardened partition at the
-# top, stays on the port's net, since it cannot be disconnected.
+# buffer at the pin. At the top the partitions' link pins stay on their
+# ports' nets, since each partition buffers them inside, but the north-edge
+# inputs that also reach the partitions (reset, test and scan) get a buffer
+# in front of them too.
 proc passes_through {inst} {
   if {[$inst isDoNotTouch]} {
     return 1
@@ -51,9 +53,11 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
     continue
   }
+  set north [expr {$level eq "permuter" && ![regexp {^p[0-9]+_} [$bterm getName]]}]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![passes_through [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {($north && [$inst isDoNotTouch]) || ![passes_through $inst]} {
       set bare 1
     }
   }
@@ -67,7 +71,13 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   set buffered [odb::dbNet_create $block ${name}_buffered]
   foreach iterm [$net getITerms] {
-    if {![[$iterm getInst] isDoNotTouch]} {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && $north} {
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $buffered
+      $inst setDoNotTouch 1
+    } elseif {![$inst isDoNotTouch]} {
       $iterm disconnect
       $iterm connect $buffered
     }
@@ -75,6 +85,38 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
   puts "input [$bterm getName] buffered"
+}
+
+# at the top every north-edge output leaves through a buffer at its pin,
+# the partitions' scan outputs too; the link outputs leave the partitions'
+# launch registers directly, for the TX window
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$level ne "permuter" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" ||
+      [regexp {^p[0-9]+_} [$bterm getName]]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ([$inst isDoNotTouch] || ![passes_through $inst])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_master ${name}_output]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  $bterm disconnect
+  $bterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "output [$bterm getName] buffered"
 }
 detailed_placement
 check_placement -verbose
