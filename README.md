@@ -85,7 +85,7 @@ mutant figures come from the bench of `80eb4f1` and were the same on
 | Flat timing, routed top with the routed partition | 0 | func SS setup -64.9 ps (22 endpoints), SS hold -145.2 ps, FF hold -73.2 ps (2,057); shift hold -46.1 ps (SS), -43.0 ps (FF) | `make check-flat-timing` | open |
 | Top IR drop per rail | at most 2% | VDD 1.92%, VSS 2.37% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro | `signoff run` permuter with the committed bumps | VDD met, VSS open |
 | SLVT share | at most 32% of cells | 8.3% (20,112 of 243,409) | `make check-slvt` | met |
-| Whole design | about 202,000 placed cells | 243,409 (8 x 22,512 + 63,313, routed) | flow | recorded |
+| Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 243,409 (8 x 22,512 + 63,313, routed); the top's own logic synthesizes to 48,165 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Top power, TT, the eight partitions included | none set | 368 mW (an estimate: typical-only SRAM views) | `signoff run` permuter, power | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks); permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (rows of `signoff/pending`) | `runs/signoff.csv`, `runs/top_grid.rst` | link_port met, permuter open |
