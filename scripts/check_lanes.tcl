@@ -6,6 +6,27 @@ set folder $checks/lanes_${stage}_$corner
 file mkdir $folder
 set failures 0
 
+# where the tables come from: the commit of the check and each level's database, as its export recorded it
+set source [open $folder/source.txt w]
+set commit [exec git rev-parse HEAD]
+if {[exec git status --porcelain] ne ""} {
+  append commit " (working tree with uncommitted changes)"
+}
+puts $source "commit $commit"
+puts $source "stage $stage, corner $corner, mode func"
+foreach level {link_port permuter} {
+  set record $checks/$level/$stage.source
+  if {![file exists $record]} {
+    error "no $record"
+  }
+  set file [open $record]
+  puts -nonewline $source [read $file]
+  close $file
+}
+close $source
+set summary [open $folder/summary.csv w]
+puts $summary "port,direction,worst ps,limit ps,verdict"
+
 # latest or earliest arrival at a pin from the rising edge of one clock, in ps. Other clocks reach
 # some link pins through bounded crossings and must not count.
 sta::worst_slack_cmd max
@@ -59,6 +80,7 @@ foreach p {0 1 2 3 4 5 6 7} {
     incr failures
   }
   puts [format "port %d tx: worst offset %.1f ps, window +-%.0f ps  %s" $p $worst $window $verdict]
+  puts $summary [format "%d,tx,%.1f,%.0f,%s" $p $worst $window $verdict]
 
   # receive delays less the capture clock's insertion
   set table [open $folder/port${p}_rx.csv w]
@@ -88,6 +110,7 @@ foreach p {0 1 2 3 4 5 6 7} {
   }
   close $table
   if {[llength $differences] == 0} {
+    puts $summary "$p,rx,,[format %.0f $spread_limit],FAIL"
     continue
   }
   set spread [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]
@@ -96,7 +119,9 @@ foreach p {0 1 2 3 4 5 6 7} {
     incr failures
   }
   puts [format "port %d rx: spread %.1f ps over %d bits, limit %.0f ps  %s" $p $spread [llength $differences] $spread_limit $verdict]
+  puts $summary [format "%d,rx,%.1f,%.0f,%s" $p $spread $spread_limit $verdict]
 }
+close $summary
 
 if {$failures} {
   puts "check-lanes: $failures port tables out of their window or spread"

@@ -20,6 +20,16 @@ checks_export = $(2) FLOW_LEVEL=$(1) FLOW_INPUT=$(call checks_odb,$(1)) FLOW_OUT
   CHECKS_PARASITICS=$(checks_parasitics) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
   scripts/export_level.tcl > $(CHECKS_DIR)/$(1)/export_$(CHECKS_STAGE).log 2>&1
 
+# each export records the database that it came from, so that a table can name it; another database at the
+# same path is exported again even when it is older than the last export
+checks_source = $(CHECKS_DIR)/$(1)/$(CHECKS_STAGE).source
+checks_sha = $$(sha256sum < $(call checks_odb,$(1)) | cut -d' ' -f1)
+checks_stale = [ ! -f $(CHECKS_DIR)/$(1)/$(CHECKS_STAGE).spef ] || [ ! -f $(call checks_source,$(1)) ] \
+  || [ $(call checks_odb,$(1)) -nt $(CHECKS_DIR)/$(1)/$(CHECKS_STAGE).spef ] \
+  || ! grep -q " sha256 $(call checks_sha,$(1)) " $(call checks_source,$(1))
+checks_record = echo "$(1) $$(realpath $(call checks_odb,$(1))) sha256 $(call checks_sha,$(1)) parasitics $(checks_parasitics)" \
+  > $(call checks_source,$(1))
+
 .PHONY: checks-export
 checks-export:
 	@for level in $(checks_levels); do \
@@ -27,15 +37,17 @@ checks-export:
 	  test -f $$odb || { echo "checks: no $$odb"; exit 1; }; \
 	done
 	@mkdir -p $(CHECKS_DIR)/link_port $(CHECKS_DIR)/permuter
-	@if [ ! -f $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).spef ] || [ $(call checks_odb,link_port) -nt $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).spef ]; then \
+	@if $(call checks_stale,link_port); then \
 	  echo "checks: link_port $(CHECKS_STAGE) netlist and parasitics ($(checks_parasitics))"; \
-	  rm -f $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).spef; \
+	  rm -f $(CHECKS_DIR)/link_port/$(CHECKS_STAGE).spef $(call checks_source,link_port); \
 	  $(call checks_export,link_port,$(link_port_env)) || { tail -5 $(CHECKS_DIR)/link_port/export_$(CHECKS_STAGE).log; exit 1; }; \
+	  $(call checks_record,link_port); \
 	fi
-	@if [ ! -f $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).spef ] || [ $(call checks_odb,permuter) -nt $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).spef ]; then \
+	@if $(call checks_stale,permuter); then \
 	  echo "checks: permuter $(CHECKS_STAGE) netlist and parasitics ($(checks_parasitics))"; \
-	  rm -f $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).spef; \
+	  rm -f $(CHECKS_DIR)/permuter/$(CHECKS_STAGE).spef $(call checks_source,permuter); \
 	  $(call checks_export,permuter,$(permuter_env)) || { tail -5 $(CHECKS_DIR)/permuter/export_$(CHECKS_STAGE).log; exit 1; }; \
+	  $(call checks_record,permuter); \
 	fi
 
 # a flat session in sta, given its script, mode and corner
@@ -60,7 +72,7 @@ check-clocks: checks-export
 
 check-lanes: checks-export
 	@failed=0; \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call checks_sta,check_lanes,func,$$corner) || failed=1; \
 	done; \
 	test $$failed -eq 0

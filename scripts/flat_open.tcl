@@ -5,7 +5,7 @@ set corner $::env(CHECKS_CORNER)
 set mode $::env(CHECKS_MODE)
 
 # one corner a session, since several mix a generated clock's latency
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typ TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
