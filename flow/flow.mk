@@ -133,16 +133,19 @@ $(permuter_block_views) $(link_port_build)/link_port_typ.lib &: $(link_port_buil
 	$(link_port_env) FLOW_SDC=$(link_port_views_sdc) FLOW_CORNERS=fast flow/stage.sh link_port abstract_fast flow/scripts/abstract.tcl $<
 	$(link_port_env) FLOW_SDC=$(link_port_views_sdc) FLOW_CORNERS=typ flow/stage.sh link_port abstract_typ flow/scripts/abstract.tcl $<
 
+# the views' constraints are read only by the hand-off, so they leave the stages' stamps alone
+permuter_stage_sdc := $(filter-out %.views.sdc,$(wildcard constraints/permuter.*.sdc))
+
 $(permuter_build)/synth.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ --design $(PERMUTER_DESIGN) $(PERMUTER_SDC) flow/files.py \
-	  $(wildcard constraints/permuter.*.sdc) flow/permuter/config.mk --setting "dont_use=$(flow_dont_use)"
+	  $(permuter_stage_sdc) flow/permuter/config.mk --setting "dont_use=$(flow_dont_use)"
 
 $(permuter_build)/synth.v: $(permuter_build)/synth.inputs
 	$(call flow_synth,permuter,$(PERMUTER_DESIGN),$(PERMUTER_SDC))
 
 $(permuter_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(PERMUTER_SDC) \
-	  $(wildcard constraints/permuter.*.sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
+	  $(permuter_stage_sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
 	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl) \
 	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl)
 
