@@ -6,8 +6,9 @@ rows that the other eight chiplets of the package send here. It is built in
 ASAP7 at a 1.1 GHz core clock as one top level, `permuter`, holding eight
 copies of the hardened partition `link_port`, one per die-to-die link, and
 32 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst), its ports
-and registers are in [doc/interface.rst](doc/interface.rst), and the review
-of the plan is [doc/design_review.rst](doc/design_review.rst).
+and registers are in [doc/interface.rst](doc/interface.rst), the review of
+the plan is [doc/design_review.rst](doc/design_review.rst), and the notes for
+placing the block are in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/permuter_route.png" width="520" alt="routed top level">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
