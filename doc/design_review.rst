@@ -150,9 +150,8 @@ it. Bench runs are named by their plusargs.
      - An ABORT waits for the credit and displaces the failed batch's
        COUNTS or OFFSETS (rule 3).
      - message model; ``test=protocol`` (an ABORT that waits for a peer's
-       held mailbox). The case in which it displaces queued OFFSETS,
-       ``test=protocol rule=3``, still fails, because the partition takes
-       the OFFSETS into its own request register ahead of the credit.
+       held mailbox, and one that displaces OFFSETS already held in the
+       partition for the credit)
    * - Two chiplets that ended a failed batch at different times drifted two
        tags apart, which a 2-bit tag cannot tell from two ahead.
      - deadlock

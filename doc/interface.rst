@@ -259,6 +259,10 @@ Where requests meet
      - The bit stays set.
    * - A control frame and a data frame ready for one frame slot
      - The control frame goes first.
+   * - A batch error while the COUNTS or OFFSETS of that batch waits for a
+       peer's control credit
+     - The ABORT takes the credit when it returns, and the waiting frame is
+       never sent.
    * - Link reset of port p while ``wr{p}_valid`` is high
      - The flit stays on offer until taken; later frames of the port are
        discarded.
@@ -277,7 +281,12 @@ Partition ports (``link_port``)
 The partition's core-side ports are all on ``core_clk`` and are registered
 inside the partition on one side at least. Transfers on the ``send_row_``,
 ``ctrl_tx_`` and ``ctrl_rx_`` handshakes happen where valid and ready are both
-high.
+high. A control frame on offer keeps its kind, tag and data until it is
+taken, except that a COUNTS or OFFSETS may turn into an ABORT.
+
+The partition holds one COUNTS or OFFSETS and one ABORT for the control
+credit. An ABORT is launched ahead of a held frame of its own tag, which is
+then dropped and never sent, and after a held frame of another tag.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +352,9 @@ high.
    * - ``ctrl_tx_valid``, ``ctrl_tx_ready``
      - in, out
      - 1
-     - control frame to send
+     - control frame to send. Ready is low while an ABORT is held. While a
+       COUNTS or OFFSETS is held, it rises only for an ABORT, a cycle after
+       the ABORT is offered.
    * - ``ctrl_tx_kind``, ``ctrl_tx_tag``, ``ctrl_tx_data``
      - in
      - 2, 2, 26E

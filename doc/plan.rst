@@ -345,6 +345,11 @@ transmitter reads each frame at least five link cycles ahead of its launch.
 The release count and control toggle join at the last stage before the launch
 flops.
 
+A port holds one COUNTS or OFFSETS and one ABORT for the control credit. The
+ABORT is launched first when the held frame has its tag, and that frame is
+then dropped (rule 3). A held frame of an earlier batch is launched before
+the ABORT.
+
 Clocks, resets and modes
 ------------------------
 

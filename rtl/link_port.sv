@@ -133,6 +133,11 @@ module link_port
   logic [1:0] request_tag;
   logic [26*EXPERTS-1:0] request_data;
   logic ctrl_ack;
+  logic abort_request;
+  logic [1:0] abort_tag;
+  logic abort_drop;
+  logic held_request;
+  logic abort_ack;
   logic mailbox_put;
   logic [1:0] mailbox_kind;
   logic [1:0] mailbox_tag;
@@ -172,6 +177,11 @@ module link_port
     .request_tag(request_tag),
     .request_data(request_data),
     .ctrl_ack(ctrl_ack),
+    .abort_request(abort_request),
+    .abort_tag(abort_tag),
+    .abort_drop(abort_drop),
+    .held_request(held_request),
+    .abort_ack(abort_ack),
     .mailbox_put(mailbox_put),
     .mailbox_kind(mailbox_kind),
     .mailbox_tag(mailbox_tag),
@@ -259,6 +269,11 @@ module link_port
     .ctrl_kind(request_kind),
     .ctrl_tag(request_tag),
     .ctrl_data(request_data),
+    .abort_request(abort_request),
+    .abort_ack(abort_ack),
+    .abort_tag(abort_tag),
+    .abort_drop(abort_drop),
+    .held_request(held_request),
     .peer_release_gray(peer_release_gray),
     .peer_toggle(peer_toggle),
     .idle(tx_idle),

@@ -30,6 +30,11 @@ module port_control
   output logic [1:0] request_tag,
   output logic [26*EXPERTS-1:0] request_data,
   input  logic ctrl_ack,
+  output logic abort_request,
+  output logic [1:0] abort_tag,
+  output logic abort_drop,
+  output logic held_request,
+  input  logic abort_ack,
   input  logic mailbox_put,
   input  logic [1:0] mailbox_kind,
   input  logic [1:0] mailbox_tag,
@@ -181,10 +186,15 @@ module port_control
     end
   end
 
-  // control transmit: held request, toggle handshake into tx_clk
+  // control transmit: counts and offsets on the held request, an abort on a toggle of its own
   logic ack_sync;
+  logic abort_ack_sync;
   logic ctrl_tx_take;
+  logic frame_take;
+  logic abort_take;
   logic request_next;
+  logic abort_next;
+  logic abort_offered;
   logic [26*EXPERTS-1:0] request_entries;
 
   sync_bit u_ack_sync (
@@ -194,35 +204,56 @@ module port_control
     .q(ack_sync)
   );
 
-  assign ctrl_tx_take = ctrl_tx_valid && ctrl_tx_ready;
-  assign request_next = ctrl_request ^ ctrl_tx_take;
+  sync_bit u_abort_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(abort_ack),
+    .q(abort_ack_sync)
+  );
 
-  // counts keep bits 15:0 of each entry and an abort carries none
+  assign ctrl_tx_take = ctrl_tx_valid && ctrl_tx_ready;
+  assign abort_take = ctrl_tx_take && ctrl_tx_kind == CTRL_ABORT;
+  assign frame_take = ctrl_tx_take && ctrl_tx_kind != CTRL_ABORT;
+  assign request_next = ctrl_request ^ frame_take;
+  assign abort_next = abort_request ^ abort_take;
+  assign abort_offered = ctrl_tx_valid && !ctrl_tx_take && ctrl_tx_kind == CTRL_ABORT;
+
+  // counts keep bits 15:0 of each entry
   always_comb begin
     request_entries = '0;
     for (int i = 0; i < EXPERTS; i++) begin
       case (ctrl_tx_kind)
         CTRL_COUNTS: request_entries[26*i +: COUNT_BITS] = ctrl_tx_data[26*i +: COUNT_BITS];
-        CTRL_ABORT: request_entries[26*i +: 26] = '0;
         default: request_entries[26*i +: 26] = ctrl_tx_data[26*i +: 26];
       endcase
     end
   end
 
+  // ready is registered, so with a frame held it rises only for an abort that is already on offer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_request <= 1'b0;
+      abort_request <= 1'b0;
       ctrl_tx_ready <= 1'b0;
       request_kind <= '0;
       request_tag <= '0;
       request_data <= '0;
+      abort_tag <= '0;
+      abort_drop <= 1'b0;
+      held_request <= 1'b0;
     end else begin
       ctrl_request <= request_next;
-      ctrl_tx_ready <= request_next == ack_sync;
-      if (ctrl_tx_take) begin
+      abort_request <= abort_next;
+      ctrl_tx_ready <= abort_next == abort_ack_sync && (request_next == ack_sync || abort_offered);
+      if (frame_take) begin
         request_kind <= ctrl_tx_kind;
         request_tag <= ctrl_tx_tag;
         request_data <= request_entries;
+      end
+      if (abort_take) begin
+        abort_tag <= ctrl_tx_tag;
+        abort_drop <= request_tag == ctrl_tx_tag;
+        held_request <= ctrl_request;
       end
     end
   end

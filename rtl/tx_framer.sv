@@ -19,6 +19,11 @@ module tx_framer
   input  logic [1:0] ctrl_kind,
   input  logic [1:0] ctrl_tag,
   input  logic [26*EXPERTS-1:0] ctrl_data,
+  input  logic abort_request,
+  output logic abort_ack,
+  input  logic [1:0] abort_tag,
+  input  logic abort_drop,
+  input  logic held_request,
   input  logic [3:0] peer_release_gray,
   input  logic peer_toggle,
   output logic idle,
@@ -27,6 +32,7 @@ module tx_framer
 );
 
   logic request_sync;
+  logic abort_sync;
   logic toggle_sync;
   logic [3:0] release_gray_sync;
   logic [3:0] released;
@@ -37,6 +43,13 @@ module tx_framer
     .rst_n(rst_n),
     .d(ctrl_request),
     .q(request_sync)
+  );
+
+  sync_bit u_abort_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(abort_request),
+    .q(abort_sync)
   );
 
   sync_bit u_toggle_sync (
@@ -99,14 +112,27 @@ module tx_framer
   logic last_copy;
   logic parity;
   logic ctrl_sent;
+  logic control_free;
+  logic frame_held;
+  logic abort_first;
+  logic abort_go;
+  logic request_go;
   logic ctrl_go;
   logic data_go;
   logic send_data;
 
   assign frame_ready = written_frames != read_frame;
   assign last_copy = !row_is_dual || row_copy;
-  assign ctrl_go = request_sync != ctrl_ack && !ctrl_sent && toggle_sync == parity;
   assign data_go = row_active && frame_ready && credit_ok;
+
+  // an abort goes ahead of held counts or offsets of its own batch and retires them unsent. It checks the
+  // request toggle that it found held, since that frame's own toggle may not have crossed into tx_clk yet
+  assign control_free = !ctrl_sent && toggle_sync == parity;
+  assign frame_held = ctrl_ack != held_request;
+  assign abort_first = abort_sync != abort_ack && (abort_drop || !frame_held);
+  assign abort_go = abort_first && control_free;
+  assign request_go = request_sync != ctrl_ack && !abort_first && control_free;
+  assign ctrl_go = abort_go || request_go;
   assign send_data = slot && !ctrl_go && data_go;
 
   logic [1:0] frame_kind;
@@ -117,7 +143,10 @@ module tx_framer
       frame_kind <= KIND_IDLE;
       header <= '0;
     end else if (slot) begin
-      if (ctrl_go) begin
+      if (abort_go) begin
+        frame_kind <= KIND_CONTROL;
+        header <= {CTRL_ABORT, 26'd0, abort_tag, KIND_CONTROL};
+      end else if (request_go) begin
         frame_kind <= KIND_CONTROL;
         header <= {ctrl_kind, 26'd0, ctrl_tag, KIND_CONTROL};
       end else if (data_go) begin
@@ -130,21 +159,32 @@ module tx_framer
     end
   end
 
-  // control handshake and credit
+  // control handshakes and credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity <= 1'b0;
       ctrl_sent <= 1'b0;
       ctrl_ack <= 1'b0;
+      abort_ack <= 1'b0;
     end else if (slot) begin
       if (ctrl_go) begin
         parity <= ~parity;
+      end
+      if (request_go) begin
         ctrl_sent <= 1'b1;
       end
+
+      // an abort has its tag in the header register and no payload, so it is answered at launch
+      if (abort_go) begin
+        abort_ack <= ~abort_ack;
+      end
+
       // the held request stays in use until the frame's last payload word has been taken
       if (ctrl_sent) begin
         ctrl_ack <= ~ctrl_ack;
         ctrl_sent <= 1'b0;
+      end else if (abort_go && abort_drop) begin
+        ctrl_ack <= held_request;
       end
     end
   end
@@ -236,7 +276,7 @@ module tx_framer
   always_comb begin
     case (frame_kind)
       KIND_DATA: payload = read_data;
-      KIND_CONTROL: payload = ctrl_payload[128*word_index +: 128];
+      KIND_CONTROL: payload = header[31:30] == CTRL_ABORT ? '0 : ctrl_payload[128*word_index +: 128];
       default: payload = '0;
     endcase
   end

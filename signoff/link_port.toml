@@ -76,8 +76,8 @@ reason = "Gray-coded FIFO pointers and release counts change one bit a step, so 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.ctrl_request", "u_framer.ctrl_ack", "u_control.control_toggle", "u_deframer.mailbox_put", "u_deframer.peer_toggle", "u_deframer.error_toggle"]
-reason = "toggles of the control-frame request and acknowledge, the mailbox put and take, the received control credit and the error count, each one bit held until the other side answers"
+from = ["u_control.ctrl_request", "u_framer.ctrl_ack", "u_control.abort_request", "u_framer.abort_ack", "u_control.control_toggle", "u_deframer.mailbox_put", "u_deframer.peer_toggle", "u_deframer.error_toggle"]
+reason = "toggles of the control-frame and abort requests and their acknowledges, the mailbox put and take, the received control credit and the error count, each one bit held until the other side answers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,8 +96,8 @@ reason = "received flits wait in the FIFO until its Gray write pointer has cross
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.request_kind", "u_control.request_tag", "u_control.request_data"]
-reason = "a control frame to send is held from its request toggle until the acknowledge comes back"
+from = ["u_control.request_kind", "u_control.request_tag", "u_control.request_data", "u_control.abort_tag", "u_control.abort_drop", "u_control.held_request"]
+reason = "a control frame to send, and an abort with its tag and the held frame that it drops, are held from their request toggle until its acknowledge comes back"
 
 [[crossing]]
 scheme = "qualified"

@@ -102,6 +102,7 @@ module link_peer (
   bit heard;
   bit heard_next;
   bit abort_next;
+  int aborted_tag;
   int quiet_frames;
   bit offsets_sent_for [MAX_BATCHES];
   bit receive_closed [MAX_BATCHES];
@@ -279,6 +280,7 @@ module link_peer (
     for (int b = 0; b < MAX_BATCHES; b++) begin
       receive_closed[b] = 1;
     end
+    aborted_tag = -1;
     control_queue.delete();
     send_open = 0;
     send_stop = 0;
@@ -600,6 +602,17 @@ module link_peer (
       heard = 1;
       heard_next = 1;
     end
+
+    // counts or offsets still waiting when the permuter aborted their batch are dropped, never sent after it
+    if (kind == CONTROL_COUNTS || kind == CONTROL_OFFSETS) begin
+      if (int'(tag) == aborted_tag) begin
+        fail($sformatf("peer %0d: control frame of kind %0d and tag %0d after the ABORT of that tag", me, kind, tag));
+      end
+      aborted_tag = -1;
+    end
+    if (kind == CONTROL_ABORT) begin
+      aborted_tag = int'(tag);
+    end
     if (abort_expected[me]) begin
       abort_expected[me] = 0;
       if (kind != CONTROL_ABORT || tag != 2'(abort_expected_tag[me])) begin
@@ -889,6 +902,7 @@ module link_peer (
     early_counts = 0;
     heard_next = 0;
     abort_next = 0;
+    aborted_tag = -1;
     enter_batch(0);
     for (int i = 0; i < PIPE_DEPTH; i++) begin
       channel[i] = '0;

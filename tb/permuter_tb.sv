@@ -2602,10 +2602,7 @@ module permuter_tb;
     if (rule == 0 || rule == 3 || rule == 4) begin
       protocol_silent_peer(b);
     end
-
-    // only on request: the partition takes OFFSETS into its own request register ahead of the control credit, and
-    // the ABORT cannot overtake it there
-    if (rule == 3) begin
+    if (rule == 0 || rule == 3) begin
       protocol_abort_credit(b);
     end
     if (rule == 0 || rule == 7) begin
