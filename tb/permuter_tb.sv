@@ -2476,6 +2476,63 @@ module permuter_tb;
     b++;
   endtask
 
+  // rule 3 with the next batch: every peer keeps the failed batch's ABORT in its mailbox, so the next COUNTS
+  // waits in each partition for the credit while the responder moves on to OFFSETS
+  task automatic protocol_held_counts(inout int b);
+    int s;
+    int z;
+    int seen [PORTS];
+    logic [31:0] data;
+    real deadline;
+    s = $urandom_range(PORTS - 1);
+    z = (s + 1 + $urandom_range(PORTS - 2)) % PORTS;
+    plan_random(b, 4, 1, 3);
+    plan_random(b + 1, 4, 1, 3);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      seen[p] = peer_control_received[p];
+    end
+    silent[s] = 1;
+    fork
+      run_batch(b, EXPECT_ERROR, 0, 5'b00010);
+      begin
+        /* verilator unroll_disable */
+        for (int p = 0; p < PORTS; p++) begin
+          wait (peer_control_received[p] > seen[p]);
+          mailbox_hold[p] = 1;
+        end
+        note($sformatf("peer %0d aborts batch %0d while peer %0d stays silent and every mailbox is held", z, b, s));
+        send_abort[z] = 1;
+        /* verilator unroll_disable */
+        for (int p = 0; p < PORTS; p++) begin
+          wait (peer_mailbox_full[p]);
+        end
+        silent[s] = 0;
+      end
+    join
+    b++;
+    fork
+      run_batch(b, EXPECT_CLEAN, 1);
+      begin
+        deadline = $realtime + 6000.0;
+        do begin
+          #100;
+          read_okay(REG_STATUS, data);
+        end while ((int'(data[1:0]) != tag_of(b) || data[4:2] != 3'd3) && $realtime < deadline);
+        if ($realtime >= deadline) begin
+          fail($sformatf("batch %0d did not reach its exchange with every mailbox held", b));
+        end
+        #600;
+        note($sformatf("mailboxes freed with the COUNTS of batch %0d held", b));
+        /* verilator unroll_disable */
+        for (int p = 0; p < PORTS; p++) begin
+          mailbox_hold[p] = 0;
+        end
+      end
+    join
+    b++;
+  endtask
+
   // a flit on offer with the last flit of a frame, kept across a link reset of its port
   task automatic keep_flit(int b, int q);
     wait_sent(q, 3, 20000.0);
@@ -2604,6 +2661,7 @@ module permuter_tb;
     end
     if (rule == 0 || rule == 3) begin
       protocol_abort_credit(b);
+      protocol_held_counts(b);
     end
     if (rule == 0 || rule == 7) begin
       protocol_kept_count(b);
