@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model bumps
+.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model bumps handoff
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC they were timed with
 all: final-link_port views-link_port final-permuter
@@ -17,6 +17,7 @@ signoff: all
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # what CI runs on every landing; every step runs, and the last line counts them
 test_steps := model-test cases-check bench rx-latency tx-proof ci-flow early-link_port early-permuter
