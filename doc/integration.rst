@@ -560,8 +560,14 @@ measures stands as a row of the sign-off's pending list.
    * - top static IR drop, VSS
      - 2.37% (VDD 1.92%)
      - 2%
-   * - rule 3 of the plan, an ABORT behind a held frame
-     - the bench's ``+test=protocol +rule=3`` fails with one error
+   * - RTL newer than the routed databases
+     - the partition now launches an ABORT ahead of a held COUNTS or OFFSETS
+       of its batch (rule 3 of the plan, commit ``b78926a``), which no routed
+       database holds yet
+     - both levels routed from the current RTL
+   * - bench reset sweep
+     - ``+test=reset_sweep`` fails with seeds 14, 15, 16 and 21 (23 to 27
+       errors), cause not yet known
      - pass
    * - mutant survivors
      - 6 of 50 in the partition and 7 of 50 at the top, above both bars,
