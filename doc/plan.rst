@@ -488,12 +488,160 @@ The credit loop holds 64 flits, 64 ns at line rate. At the 12-cycle limits the
 two blocks take about 50 ns of it, so line rate holds while the PHY and
 channel take at most 7 ns each way.
 
+Cell counts
+-----------
+
+The partition was planned at about 23,000 cells and holds 22,512 after
+placement. The top level's own logic was planned at about 18,000 cells, and
+that first estimate was low. The flow's flat synthesis of the frozen RTL
+(``85f50d0``) gives the top 48,165 cells, and the routed top holds 63,313.
+The estimate left out storage that the design needs at the top, and the send
+and control stages that were later placed beside each partition for timing
+and routing. The route counts and the packer's slots (9 x ``EXPERTS``
+registers of 16 bits each), the landing buffers' frame tables and output
+registers, and those stages hold 9,866 of the 14,225 flip-flops. With the
+logic that loads, steps and reads them, there are about 2.4 other cells for
+every flip-flop.
+
+The table gives the units of the top as ``scripts/unit_sizes.py`` of
+``3da0902`` measures them, on the same RTL. The script synthesizes the top
+with the flow's settings but keeps each unit whole, so that no logic is
+optimized across the ports of a unit. Its sum is 52,352 cells and 7,463 um2,
+8.7% and 4.5% above the flat netlist (48,165 cells, 7,142 um2), so the shares
+are the figures to carry. Flip-flops are counted by register name in the flat
+netlist. Areas are Liberty areas before the scan swap, without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Share
+   * - ``packer``
+     - 1
+     - 10,452
+     - 3,673
+     - 1,691
+     - 20.0%
+   * - ``landing_buffer``
+     - 8
+     - 9,976 (1,247 each)
+     - 3,136
+     - 1,495
+     - 19.1%
+   * - ``route_counter``
+     - 1
+     - 8,571
+     - 1,374
+     - 1,091
+     - 16.4%
+   * - ``control_stage``
+     - 8
+     - 8,040 (1,004 to 1,006 each)
+     - 3,042
+     - 1,249
+     - 15.4%
+   * - ``offset_controller``
+     - 1
+     - 6,530
+     - 1,230
+     - 841
+     - 12.5%
+   * - ``send_stage``
+     - 8
+     - 6,248 (781 each)
+     - 1,384
+     - 778
+     - 11.9%
+   * - ``status_bridge``
+     - 1
+     - 1,119
+     - 89
+     - 132
+     - 2.1%
+   * - ``ahb_regs``
+     - 1
+     - 711
+     - 149
+     - 95
+     - 1.4%
+   * - ``port_monitor``
+     - 8
+     - 624 (78 each)
+     - 128
+     - 78
+     - 1.2%
+   * - reset synchronizers, clock muxes and the top's own gates
+     - 12
+     - 81
+     - 20
+     - 12
+     - 0.2%
+   * - total
+     -
+     - 52,352
+     - 14,225
+     - 7,463
+     - 100%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - What takes the cells
+   * - ``packer``
+     - 72 slot registers of 16 bits (1,152 flip-flops), each behind its own
+       clock gate, read through a 72-way select and written back plus one.
+       Each lane also holds a two-entry ingress queue, three 130-bit stages
+       and a 128-bit output register (1,556 flip-flops for both lanes).
+   * - ``landing_buffer``
+     - 392 flip-flops each, mostly the table of eight 26-bit frame addresses,
+       read through an 8-way select into the write address, and the 128-bit
+       data register of the write port. The 64 flits are held in the two
+       macros.
+   * - ``route_counter``
+     - 72 counters of 16 bits (1,152 flip-flops), each with its own adder for
+       a step of 0 to 2, and the read port's 72-way 16-bit select. Each beat's
+       four IDs are decoded into 72 selects.
+   * - ``control_stage``
+     - 380 flip-flops a port: the outgoing control frame as eight 26-bit
+       entries shifted in one a cycle (208), and the store of eight 16-bit
+       COUNTS (128), read one a cycle onto the 16-bit chain.
+   * - ``offset_controller``
+     - The published totals, bases and local offsets (three tables of eight
+       21-bit entries, 504 flip-flops), eight 21-bit running sums with their
+       adders, the 128-bit row of fetched counts, the responder's 8-way
+       selects and the 26-bit compare of received against expected frames.
+   * - ``send_stage``
+     - 173 flip-flops a port: the lane's 128-bit flit behind a 2:1 lane
+       select, and the row descriptor with its two 16-bit slots.
+   * - ``status_bridge``
+     - The 32-bit read select over the 36 core registers.
+   * - ``ahb_regs``
+     - The AHB-Lite decode and state machine, the configuration registers,
+       and the 26 significant bits of the core's read value with their
+       two-stage synchronizer.
+
+The route counts, the packer's slots, the offset controller's tables and sums
+and each control stage's frame and store grow in proportion to ``EXPERTS``.
+
+The routed top of ``e818d4d`` (run record "Top power grid and routing
+reserve") keeps 48,153 of the synthesized cells. The flow added 8,195 hold
+buffers, 3,157 clock-tree cells (buffers and dummy loads of the tree, and the
+trunks with their balance cells), 2,723 buffers from design and timing
+repair, 1,060 tie cells (1,024 of them on the write masks of the landing
+macros, one for each pin) and 25 input buffers. These figures come from
+``scripts/unit_sizes.py --routed`` on the final netlist of that top.
+
 Floorplan
 ---------
 
-The outline follows from the areas of the first synthesis, the utilization
-targets (62% in the partition, 56% in the top's own area), an outline of
-about 2:1 and partitions that abut in a row along the south edge.
+The outline follows from the synthesized areas, the utilization targets (62%
+in the partition, 56% in the top's own area), an outline of about 2:1 and
+partitions that abut in a row along the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -503,23 +651,29 @@ about 2:1 and partitions that abut in a row along the south edge.
      - Top
    * - cells after the scan swap
      - 3,201 um2
-     - 9,559 um2 (first synthesis)
+     - 8,178 um2 (48,165 cells)
    * - macros
      - 562 um2 (2 x 8.36 x 33.6 um)
      - 3,745 um2 (16 x 8.36 x 28.0 um)
    * - area needed at the target utilization
      - 6,068 um2 at 62%
-     - 23,757 um2 at 56%
+     - 21,291 um2 at 56%
 
-The total of about 74,900 um2 at 2:1 gives a width of 387 um, so each
-partition is one eighth of it, 112 x 0.432 = 48.384 um wide. The pitch of
-0.432 um is a multiple of both the placement site (0.054 um) and the M5 track
-pitch (0.048 um), so every copy lands on the same tracks. The partition's
+The width was fixed at the first synthesis of the top, whose 68,849 cells
+took 9,559 um2 after the scan swap and needed 23,757 um2 at 56%. The total of
+about 74,900 um2 at 2:1 gave a width of 387 um, so each partition is one
+eighth of it, 112 x 0.432 = 48.384 um wide. The pitch of 0.432 um is a
+multiple of both the placement site (0.054 um) and the M5 track pitch
+(0.048 um), so every copy lands on the same tracks. The partition's
 height follows from its area at 62%: its core is 47.304 x 128.52 um and its
 die 48.384 x 129.60 um. The top's strip above the partitions takes the rest
-of the top's area. The flow recomputes the strip from the current synthesis
-(``flow/outline.tcl``), and it is never lower than 31.32 um, which holds the
-28 um landing macros with their halo.
+of the top's area. With the frozen RTL the top needs 21,291 um2 at 56%, which
+gives a strip of 54.54 um and a die of 387.072 x 184.68 um (71,484 um2,
+within the specification's die-area goal of 71,500 um2), about 2.1:1. That
+cell area is the one that the floorplan stage reads from the flow's netlist
+(run record "Top level on a taller strip"). The flow recomputes the strip
+from the current synthesis (``flow/outline.tcl``), and it is never lower than
+31.32 um, which holds the 28 um landing macros with their halo.
 
 The strip at 56% does not route. Each landing pair blocks M1 to M4 over 28 um
 of its height, so in the columns of the centre pairs every east-west wire
