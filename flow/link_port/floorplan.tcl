@@ -278,4 +278,13 @@ foreach name $buffers {
 }
 puts [format "register band: %d transmit rows, %d receive rows, top at %.3f um" $transmit_rows $receive_rows $band_top]
 
+# the north-west corner, where the send buses drop from the north edge to the
+# send buffers' pins, kept 16 overflowed gcells on every layer after the
+# control-abort change of the RTL; logic stays out of it in global placement
+set corner_depth 8.0
+set corner_right [expr {$core_left + 8.360 + $pin_strip}]
+set soft [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] \
+  [expr {round(($core_top - $corner_depth) * $dbu)}] [expr {round($corner_right * $dbu)}] [expr {round($core_top * $dbu)}]]
+$soft setSoft
+
 write_db $::env(FLOW_OUTPUT)
