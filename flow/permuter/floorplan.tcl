@@ -75,6 +75,7 @@ set strip_bottom [expr {$lift + $partition_height}]
 # half, pins facing out to the logic on either side
 set macro_width 8.360
 set macro_height 28.000
+set site_width 0.054
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
@@ -87,7 +88,21 @@ foreach inst [$block getInsts] {
   if {$landing_row eq "north"} {
     set y [expr {$height - $top_margin - $macro_height}]
   }
-  if {$half eq "low"} {
+  if {$landing_row eq "stacked"} {
+    # turned on their side and stacked, the pair takes 16.7 um of the
+    # strip's height instead of 28, the lower macro's pins facing south and
+    # the upper one's north
+    set x [expr {min($centre - $macro_height / 2, $width - $macro_height - 1.0)}]
+    set y [expr {$strip_bottom + round(($strip - $top_margin - 2 * $macro_width) / 2 / $row_height) * $row_height}]
+    # place_macro checks the unturned outline against the core, so the
+    # database places these directly
+    if {$half eq "high"} {
+      set y [expr {$y + $macro_width}]
+    }
+    $inst setOrient [expr {$half eq "low" ? "R90" : "R270"}]
+    $inst setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+  } elseif {$half eq "low"} {
     place_macro -macro_name [$inst getName] -location [list [expr {$centre - $macro_width}] $y] -orientation R0
   } else {
     place_macro -macro_name [$inst getName] -location [list $centre $y] -orientation MY
@@ -191,7 +206,6 @@ foreach port [get_ports *] {
 
 # clock muxes: each at its functional clock pin, so that every tree starts
 # at the edge where its clock enters and not where the placer left the mux
-set site_width 0.054
 foreach inst [$block getInsts] {
   set input [$inst findITerm A1]
   if {![string match *_mux.u_mux [$inst getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -221,14 +235,14 @@ set pin_strip 3.0
 foreach port [array names landing] {
   foreach inst $landing($port) {
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
-      set x0 [$box xMax]
-      set x1 [expr {[$box xMax] + round($pin_strip * $dbu)}]
-    } else {
-      set x0 [expr {[$box xMin] - round($pin_strip * $dbu)}]
-      set x1 [$box xMin]
+    set strip_width [expr {round($pin_strip * $dbu)}]
+    switch [$inst getOrient] {
+      MY {set area [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width}] [$box yMax]]}
+      R90 {set area [list [$box xMin] [expr {[$box yMin] - $strip_width}] [$box xMax] [$box yMin]]}
+      R270 {set area [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip_width}]]}
+      default {set area [list [expr {[$box xMin] - $strip_width}] [$box yMin] [$box xMin] [$box yMax]]}
     }
-    set soft [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    set soft [odb::dbBlockage_create $block {*}$area]
     $soft setSoft
   }
 }
