@@ -359,6 +359,16 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route)
      - not run
      - not read; top registers at SS 384.4 to 470.9 ps (tree stage), 385.5 to 480.7 ps (global route)
+   * - rule 3 change: bench, coverage and mutants at each level
+     - b78926a, then 31d82d4 with its second bench case
+     - link_port and permuter
+     - RTL
+     - link_port 100% / 100%, 28 of 30 and 15 of 20 caught; permuter 99.6% /
+       99.4%, 26 of 30 and 17 of 20 (16 of 20 on b78926a); four threads
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -5,7 +5,7 @@ Mutant survivors
 it, 20 in its control logic) and runs the bench's listed runs against each.
 The figures below come from ``signoff run signoff/link_port.toml --only
 lock,design,bench,coverage,mutants`` and the same for ``permuter``, on the
-bench of commit 80eb4f1 and the frozen RTL.
+RTL and bench of commit 31d82d4 (``runs/rule3_abort.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -17,14 +17,14 @@ bench of commit 80eb4f1 and the frozen RTL.
      - Bench time on the RTL
    * - link_port
      - 28 of 30 (93.3%)
-     - 16 of 20 (80%)
+     - 15 of 20 (75%)
      - 100% / 100%
-     - 29.0 s
+     - 23.4 s
    * - permuter
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
-     - 99.5% / 99.4%
-     - 33.5 s
+     - 99.6% / 99.4%
+     - 28.6 s
 
 The stress run now pauses both row lanes twice in the second half of every
 row of one batch, a frame apart, for 150 core cycles, longer than the links
@@ -37,9 +37,18 @@ for good. The mutated RTL (one line changed) hung to the watchdog in
 ``test=stress`` with seeds 8, 28, 48 and 68, and the design passed with the
 same seeds.
 
-No port-visible difference could be found for the other 13 survivors. Each
+The rule 3 change moved the draw in ``port_control``. Its first run left
+three survivors there. The one that reloads the held frame's kind from the
+offered kind is caught by the protocol case in which every peer keeps the
+failed batch's ABORT in its mailbox, so that each port holds the next
+COUNTS while the top offers OFFSETS. The copy with it fails with seeds 10
+and 11, where the held COUNTS leaves as OFFSETS.
+
+No port-visible difference could be found for the other 14 survivors, nor
+for ``tx_lane.sv:55``, a survivor of the draw before that change. Each
 was also built by hand (applied to every port where it named one) and
-passed the ten listed runs and ten more seeds, which agrees with the
+passed the ten listed runs and eight more (``test=protocol`` and
+``test=errors``, four seeds each) or ten more seeds, which agrees with the
 reasons below.
 
 .. list-table:: Survivors without a test
@@ -47,11 +56,11 @@ reasons below.
 
    * - Mutant
      - Why the ports cannot show it
-   * - ``tx_framer.sv:135``, ``ctrl_sent`` loses its reset
-     - During reset ``slot`` is forced to 1 and ``ctrl_go`` is 0 from the
-       second edge, so lines 145 to 147 clear ``ctrl_sent`` by the third
-       edge. Any reset of three tx_clk cycles or more hides it; the minimum
-       is 16.
+   * - ``tx_framer.sv:164``, ``ctrl_sent`` loses its reset
+     - During reset ``slot`` is forced to 1 and ``request_go`` is 0 from
+       the second edge, so lines 183 to 185 clear ``ctrl_sent`` by the
+       third edge. Any reset of three tx_clk cycles or more hides it; the
+       minimum is 16.
    * - ``clock_mux.sv:11``, RX mux select inverter stuck
      - With ``test_mode`` low nothing changes. With it high the RX clock
        becomes rx_fclk OR scan_clk, which differs only with rx_fclk running
@@ -93,6 +102,16 @@ reasons below.
    * - ``packer.sv:544``, ``rows_done`` loses its reset term
      - ``opened`` and ``rows_pending`` are cleared by the same reset, so
        ``rows_done`` is 0 from the second reset edge.
+   * - ``port_control.sv:248``, the held frame's tag reloaded from the
+       offered tag while it is held
+     - The offered tag changes only when a batch ends, and no COUNTS or
+       OFFSETS is still held then. A peer answers with its OFFSETS only
+       after taking the permuter's COUNTS, which frees the credit, and the
+       batch then still needs at least one row of 256 cycles. A held frame
+       of a failed batch is dropped whatever its tag.
+   * - ``port_control.sv:253``, ``abort_drop`` stuck at 1 (port 0)
+     - It differs only when the held frame's tag is not the abort's, which
+       needs a frame held across a batch end (row above).
    * - ``tx_lane.sv:55``, ``stage_index`` loses its reset
      - In reset ``block_index`` is held at 7 and ``tx_data`` at 0, so
        ``stage_index`` reaches its reset value after four edges.

@@ -21,8 +21,8 @@ marks the router's remaining violations) and the placed partition
 **Status: the partition is signed off, the top is not.** The partition
 `link_port` is routed, filled and streamed to GDS, with its views written
 from the routed database, and its full `signoff run` ends SIGNOFF PASS
-(27 checks pass, none pending). The top is routed, filled, extracted and
-streamed to GDS with the partition's layout, and its full `signoff run`
+(27 checks pass, none pending) on the RTL before the rule 3 change. The top
+is routed, filled, extracted and streamed to GDS with the partition's layout, and its full `signoff run`
 leaves routing, drc, lvs, slack, clocks, electrical and ir open, each a row
 of `signoff/pending` with its figure and cause. Its strip is 42 rows taller
 than the specification's 56% starting utilization gives (46.4% at the
@@ -32,14 +32,21 @@ its GDS is not clean. The route stage now runs the router to its end; a run
 of it came down to 224 violations after six passes (about five hours) but
 was not finished, so no routed top of the current scripts exists yet.
 
-**RTL freeze.** The RTL of commit `85f50d0` is frozen. One change has been
-made since, for a failing sign-off check: four immediate assertions
-(`async_fifo`, `recv_fifo`, `rx_deframer`, `send_buffer`) judge only after
-their clock domain has seen its reset, since the top's gate-level
-simulation from random starts fired them before any reset
-(`runs/assertion_guards.rst`). The synthesised logic is unchanged. A later
-change needs a reason from a report, a review or a failing test. The known
-miss in the RTL is rule 3's abort-credit case (below).
+**RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
+been made since, each for a failing check or test. Four immediate
+assertions (`async_fifo`, `recv_fifo`, `rx_deframer`, `send_buffer`) judge
+only after their clock domain has seen its reset, since the top's
+gate-level simulation from random starts fired them before any reset
+(`runs/assertion_guards.rst`), and the synthesised logic is unchanged by
+them. In `b78926a` the partition's control transmit takes an ABORT on a
+request toggle of its own, which `tx_framer` launches ahead of a held
+COUNTS or OFFSETS of the same batch, and that frame is then dropped unsent.
+The bench's `test=protocol rule=3` had failed because a peer whose control
+credit was held received the permuter's OFFSETS before the ABORT, against
+rule 3 of the plan (`runs/rule3_abort.rst`). This change adds logic to the
+partition, so its routed database and its sign-off are of the RTL before
+it. A later change needs a reason from a report, a review or a failing
+test.
 
 <img src="doc/images/link_port_route.png" width="120" alt="routed partition">
 
@@ -54,9 +61,9 @@ the stage scripts of `e818d4d` run from the grid stage on the floorplan and
 netlist of `c3664a3` (RTL of `85f50d0`, whose logic `304986e` keeps) with
 the signed-off partition's views, and from `signoff run
 signoff/permuter.toml --record` (pending rows of `be240f5`) and `make own-checks CHECKS_STAGE=final` on
-that routed top (`runs/top_grid.rst`). RTL figures are from `304986e`;
-mutant figures come from the bench of `80eb4f1` and were the same on
-`304986e` (`runs/mutants.rst`).
+that routed top (`runs/top_grid.rst`). Bench, coverage and mutant figures
+are from the RTL and bench of `31d82d4`, which holds the rule 3 change of
+`b78926a` (`runs/rule3_abort.rst`, `runs/mutants.rst`).
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -64,8 +71,8 @@ mutant figures come from the bench of `80eb4f1` and were the same on
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
-| Mutants caught, all / control | 85% / 70% | link_port 93.3% / 80% (28 of 30, 16 of 20); permuter 86.7% / 85% (26 of 30, 17 of 20) | `signoff run --only ...,mutants` at each level, bench of `80eb4f1` | met |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | same | met |
+| Mutants caught, all / control | 85% / 70% | link_port 93.3% / 75% (28 of 30, 15 of 20); permuter 86.7% / 85% (26 of 30, 17 of 20) | `signoff run --only ...,mutants` at each level, RTL and bench of `31d82d4` | met |
+| Coverage, lines / branches | 90% / 90% | link_port 100% / 100%; permuter 99.6% / 99.4% | same | met |
 | Partition routed setup, SS | 0 | core_clk +37.2 ps (flow report) | flow final report | met |
 | Partition routed hold, FF | 0 | +3.7 ps (flow report) | same | met |
 | TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.1 / +8.7 / +10.6 ps, hold +1.9 / +7.0 / +9.9 ps | `signoff run` link_port, slack | met |
@@ -97,7 +104,8 @@ Closed:
 - the specification, the interface and the review table; the reference
   model and golden frames; the Murphi models (`make model`, outside CI);
 - the RTL of both levels, frozen at `85f50d0` with the assertion guards of
-  `304986e`; the bench, ten runs passing, with coverage and mutants in CI;
+  `304986e` and the rule 3 change of `b78926a`; the bench, ten runs
+  passing, with coverage and mutants in CI;
   the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS, its views one corner a session from the routed
@@ -157,10 +165,13 @@ Open (each failing check is a row of `signoff/pending`):
   netlist of an earlier run. The later changes to the tree, route and
   repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
   committed files, which has not been run end to end for the top.
-- Rule 3 of the plan in full: an ABORT cannot overtake a frame that the
-  partition's `port_control` already holds; `make bench-misses` runs
-  `+test=protocol +rule=3`, which fails with one error.
-- Mutant survivors: 6 of 50 in the partition's run and 7 of 50 at the top,
+- The partition's layout and sign-off predate the rule 3 change of
+  `b78926a`, so the partition must be built and signed off again.
+- The bench's reset sweep fails with four of twelve further seeds (14, 15,
+  16 and 21), on the commit before the rule 3 change as well: batch 1
+  after the sweep's resets ends with BATCH_ERROR. `make bench-misses` runs
+  two of them; the listed run (seed 7) passes.
+- Mutant survivors: 7 of 50 in the partition's run and 7 of 50 at the top,
   above both bars. For each, `runs/mutants.rst` gives the lines that make
   it invisible at the ports under the specification's inputs (equivalent
   after the minimum reset, or seen only in test mode); none has a test.
