@@ -158,4 +158,6 @@ run beside the listed one. Seeds 14, 15, 16 and 21 fail with 23 to 27
 errors, in which batch 1 after the sweep's resets ends with BATCH_ERROR and
 its exchange registers still hold batch 0's values. The output is the same on ``744d6db``, so these
 failures do not come from this change. They are listed in ``make
-bench-misses`` and in ``signoff/pending``, and their cause is not known.
+bench-misses`` and in ``signoff/pending``. Their causes, one in the offset
+controller and one in the bench's peers, are given in the record "Reset
+sweep: one link reset failing two batches".
