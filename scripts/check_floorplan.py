@@ -258,7 +258,9 @@ else:
             gap = microns(placed, box.xMin() - partitions[index - 1].getBBox().xMax())
             check(0 <= gap <= CHANNEL_LIMIT, f"channel of {gap:.3f} um west of {inst.getName()}")
 
-    # landing buffers over their port's receive half, back to back
+    # landing buffers over their port's receive half, back to back or, when
+    # the settings stack them, turned on their side with the pins facing out
+    stacked = settings.get("landing_row") == "stacked"
     for inst in macros:
         match = re.search(r"u_landing(\d+)\.u_sram\.u_(low|high)$", inst.getName())
         if inst.getMaster().getName() != "fakeregfile_64x64":
@@ -270,7 +272,10 @@ else:
         home = partitions[port].getBBox()
         box = inst.getBBox()
         centre = (home.xMin() + home.xMax()) / 2
-        expected = "R0" if match.group(2) == "low" else "MY"
+        if stacked:
+            expected = "R90" if match.group(2) == "low" else "R270"
+        else:
+            expected = "R0" if match.group(2) == "low" else "MY"
         check(box.yMin() >= strip_bottom and centre <= (box.xMin() + box.xMax()) / 2 <= home.xMax(),
               f"{inst.getName()} in the strip over port {port}'s receive half")
         check(inst.getOrient() == expected, f"{inst.getName()} oriented {inst.getOrient()}, expected {expected}")
