@@ -94,7 +94,8 @@
    "+test=resets +seed=6 +verilator+rand+reset+2",
    "+test=reset_sweep +seed=7",
    "+test=stress +seed=8",
-   "+test=mix +seed=9"
+   "+test=mix +seed=9",
+   "+test=protocol +seed=10"
   ]
  },
  "spec": "doc/plan.rst",

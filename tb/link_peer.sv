@@ -164,6 +164,7 @@ module link_peer (
   longint landing_due [$];
   longint next_release;
   bit mailbox_full;
+  bit mailbox_read;
   longint mailbox_take;
   logic [47:0] mailbox_header;
   frame_flits_t mailbox_flits;
@@ -842,6 +843,7 @@ module link_peer (
       landing_count = 0;
       landing_due.delete();
       mailbox_full = 0;
+      mailbox_read = 0;
       idle_pending = 0;
     end else begin
       receive_word(word);
@@ -857,10 +859,19 @@ module link_peer (
         own_release = own_release + 1;
         next_release = rx_cycle + 7;
       end
+
+      // a peer may act on a held frame at once and free its mailbox later
+      if (mailbox_full && !mailbox_read && mailbox_hold[me] && answer_held[me]) begin
+        mailbox_read = 1;
+        take_control();
+      end
       if (mailbox_full && rx_cycle >= mailbox_take && !mailbox_hold[me]) begin
         mailbox_full = 0;
         own_toggle = ~own_toggle;
-        take_control();
+        if (!mailbox_read) begin
+          take_control();
+        end
+        mailbox_read = 0;
       end
       peer_mailbox_full[me] = mailbox_full;
     end
@@ -888,6 +899,7 @@ module link_peer (
     landing_count = 0;
     next_release = 0;
     mailbox_full = 0;
+    mailbox_read = 0;
     idle_pending = 0;
     measuring = 0;
     quiet_frames = 1;

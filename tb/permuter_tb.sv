@@ -224,8 +224,8 @@ module permuter_tb;
         #0.5;
         clock = 1'b0;
         #0.5;
-        if (clocks_held) begin
-          wait (!clocks_held);
+        if (clocks_held || chip_clocks_held) begin
+          wait (!clocks_held && !chip_clocks_held);
         end
       end
     end
@@ -262,8 +262,8 @@ module permuter_tb;
       #(high_ps / 1000.0);
       core_clk = 1'b0;
       #(low_ps / 1000.0);
-      if (clocks_held) begin
-        wait (!clocks_held);
+      if (clocks_held || chip_clocks_held) begin
+        wait (!clocks_held && !chip_clocks_held);
       end
     end
   end
@@ -277,8 +277,8 @@ module permuter_tb;
       #1.0;
       hclk = 1'b0;
       #1.0;
-      if (clocks_held) begin
-        wait (!clocks_held);
+      if (clocks_held || chip_clocks_held) begin
+        wait (!clocks_held && !chip_clocks_held);
       end
     end
   end
@@ -830,6 +830,9 @@ module permuter_tb;
     expect_register(REG_EXPECTED, 32'h03FF_FFFF, 32'(expected_frames(b)), $sformatf("EXPECTED_FRAMES of batch %0d", b));
   endtask
 
+  // a case that keeps some peers in a batch after the permuter has ended it checks their end itself
+  bit peers_behind;
+
   // a batch has ended: status, interrupts and landed frames
   task automatic check_batch_end(int b, int expect_kind, bit full, logic [4:0] irq_must);
     logic [31:0] data;
@@ -860,7 +863,9 @@ module permuter_tb;
           end
         end
       end
-      wait_peers(b, 3000.0);
+      if (!peers_behind) begin
+        wait_peers(b, 3000.0);
+      end
     end else begin
       if (!status_word[10]) begin
         fail($sformatf("batch %0d: STATUS 0x%08h, expected BATCH_ERROR", b, status_word));
@@ -1036,13 +1041,19 @@ module permuter_tb;
   endtask
 
   // every clock parks low, then test_mode moves every clock mux to the stopped scan_clk and back. No domain may
-  // see an edge, so the traffic must resume without a lost or repeated flit. Release-to-credit samples that span
-  // the stop are dropped.
-  task automatic test_mode_pulse();
-    clocks_held = 1;
+  // see an edge, so the traffic must resume without a lost or repeated flit. With peers_run the peers' clocks keep
+  // running, as they do while only this chiplet is under test, and test_mode stays high for 4.5 ns, so that every
+  // receiver loses three to five words and never a whole frame. Release-to-credit samples that span the stop are
+  // dropped.
+  task automatic test_mode_pulse(bit peers_run = 0);
+    if (peers_run) begin
+      chip_clocks_held = 1;
+    end else begin
+      clocks_held = 1;
+    end
     #3;
     test_mode = 1'b1;
-    #2;
+    #(peers_run ? 4.5 : 2.0);
     test_mode = 1'b0;
     #2;
     /* verilator unroll_disable */
@@ -1051,6 +1062,7 @@ module permuter_tb;
       release_value[p].delete();
     end
     clocks_held = 0;
+    chip_clocks_held = 0;
   endtask
 
   // plans
@@ -2176,13 +2188,16 @@ module permuter_tb;
     run_batch(b, EXPECT_CLEAN, 1);
   endtask
 
-  // the lane held by one port, slots in list order, a write port stalled over a batch boundary, lanes paused mid-row
+  // the lane held by one port, slots in list order, a write port stalled over a batch boundary, lanes paused mid-row,
+  // and test_mode with every clock parked and with the peers' clocks running
   task automatic test_stress();
     int b;
     int q;
     int expert;
     real per_row;
     int sent_before [PORTS];
+    logic [31:0] data;
+    real deadline;
     ready_always = 1;
 
     b = 0;
@@ -2289,6 +2304,42 @@ module permuter_tb;
         end
       end
     join
+
+    // test_mode between batches with the peers still sending: every receiver loses words, stops on a framing error
+    // and stays stopped until its link reset, and the batch that has just begun fails
+    b = 6;
+    test_mode_pulse(1);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      deadline = $realtime + 1000.0;
+      do begin
+        read_okay(REG_PORT_STATUS + 12'(4 * p), data);
+      end while (!data[9] && $realtime < deadline);
+      if (data[9:8] != 2'b11 || data[7:0] == 8'd0) begin
+        fail($sformatf("PORT_STATUS[%0d] reads 0x%08h after test_mode with its peer's clock running", p, data));
+      end
+    end
+
+    // the peers take the permuter's ABORT and move on, so the link resets fail their next batch as well
+    wait_peers(b, 2000.0);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      reset_request[p] = 1;
+    end
+    #2;
+    wait_links_up();
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      expect_port_status(p, 0, 0);
+    end
+    plan_random(b, 4, 1, 3);
+    plan_random(b + 1, 4, 1, 3);
+    run_batch(b, EXPECT_ERROR, 0, 5'b11010);
+    b = 7;
+    run_batch(b, EXPECT_ERROR, 0, 5'b00010);
+    b = 8;
+    plan_random(b, 4, 2, 3);
+    run_batch(b, EXPECT_CLEAN, 1);
   endtask
 
   // rules from the protocol model
@@ -2533,6 +2584,103 @@ module permuter_tb;
     b++;
   endtask
 
+  // rule 3 across a batch end: every peer but z answers the permuter's COUNTS from its mailbox and frees it only once
+  // the permuter has ended the batch, so seven partitions still hold that batch's OFFSETS when z aborts the next
+  // one. A held frame of another tag must leave first, with its own tag, and the ABORT after it.
+  task automatic protocol_late_credit(inout int b);
+    int z;
+    int first;
+    int second;
+    int seen;
+    real deadline;
+    z = $urandom_range(PORTS - 1);
+
+    // only z sends rows here, since the other peers get their OFFSETS after the batch has ended
+    plan_clear(b);
+    plan_background(b, 1, 3);
+    /* verilator unroll_disable */
+    for (int c = 0; c < CHIPLETS; c++) begin
+      if (c != chiplet_of(z)) begin
+        /* verilator unroll_disable */
+        for (int e = 0; e < EXPERTS; e++) begin
+          count[b][c][dut_id][e] = 0;
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int t = 0; t < 4; t++) begin
+      first = random_remote();
+      do begin
+        second = random_remote();
+      end while (second == first);
+      plan_token(b, random_expert(first), random_expert(second));
+    end
+    plan_finish(b);
+    plan_random(b + 1, 4, 1, 3);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != z) begin
+        wait (!peer_mailbox_full[p]);
+        mailbox_hold[p] = 1;
+        answer_held[p] = 1;
+      end
+    end
+    peers_behind = 1;
+    run_batch(b, EXPECT_CLEAN, 0);
+    peers_behind = 0;
+
+    deadline = $realtime + 2000.0;
+    while (peer_batch[z] != b + 1 && $realtime < deadline) begin
+      #10;
+    end
+    seen = peer_control_received[z];
+    note($sformatf("peer %0d aborts batch %0d while every other partition holds the OFFSETS of batch %0d", z, b + 1, b));
+    send_abort[z] = 1;
+    while (peer_control_received[z] == seen && $realtime < deadline) begin
+      #4;
+    end
+    if (peer_control_received[z] == seen) begin
+      fail($sformatf("the ABORT of batch %0d never reached peer %0d", b + 1, z));
+    end
+    #100;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      mailbox_hold[p] = 0;
+      answer_held[p] = 0;
+    end
+
+    // each held OFFSETS keeps its tag and goes ahead of the ABORT
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != z) begin
+        deadline = $realtime + 2000.0;
+        while (peer_granted_batch[p] != b && $realtime < deadline) begin
+          #4;
+        end
+        if (peer_granted_batch[p] != b) begin
+          fail($sformatf("the OFFSETS of batch %0d held across its end never reached peer %0d", b, p));
+        end
+        abort_expected_tag[p] = tag_of(b + 1);
+        abort_expected[p] = 1;
+      end
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      deadline = $realtime + 2000.0;
+      while (abort_expected[p] && $realtime < deadline) begin
+        #4;
+      end
+      if (abort_expected[p]) begin
+        fail($sformatf("no ABORT of batch %0d followed the held OFFSETS to peer %0d", b + 1, p));
+        abort_expected[p] = 0;
+      end
+    end
+    wait_peers(b, 3000.0);
+    b++;
+    run_batch(b, EXPECT_ERROR, 0, 5'b00010);
+    b++;
+  endtask
+
   // a flit on offer with the last flit of a frame, kept across a link reset of its port
   task automatic keep_flit(int b, int q);
     wait_sent(q, 3, 20000.0);
@@ -2662,6 +2810,7 @@ module permuter_tb;
     if (rule == 0 || rule == 3) begin
       protocol_abort_credit(b);
       protocol_held_counts(b);
+      protocol_late_credit(b);
     end
     if (rule == 0 || rule == 7) begin
       protocol_kept_count(b);
@@ -2752,6 +2901,8 @@ module permuter_tb;
     pause_beat = -1;
     pause_cycles = 0;
     clocks_held = 0;
+    chip_clocks_held = 0;
+    peers_behind = 0;
     offered = '0;
     stall = '0;
     stall_on_last = '0;

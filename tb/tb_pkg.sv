@@ -72,13 +72,15 @@ package tb_pkg;
   int stale_after_counts [PORTS];
   int stale_after_offsets [PORTS];
   bit mailbox_hold [PORTS];
+  bit answer_held [PORTS];
   bit silent [PORTS];
   bit abort_alone [PORTS];
   bit abort_expected [PORTS];
   int abort_expected_tag [PORTS];
 
-  // every bench clock parks low while this is set
+  // every bench clock parks low while this is set, and the second parks only this chiplet's own
   bit clocks_held;
+  bit chip_clocks_held;
 
   // peer status
   int peer_batch [PORTS];
