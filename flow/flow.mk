@@ -61,8 +61,7 @@ $(link_port_build)/synth.v: $(link_port_build)/synth.inputs
 $(link_port_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(LINK_PORT_SDC) \
 	  $(wildcard constraints/link_port.*.sdc) flow/link_port/settings.tcl $(wildcard flow/link_port/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco_%,$*),flow/scripts/fill.tcl) \
-	  $(if $(filter eco_%,$*),flow/scripts/eco.tcl)
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl)
 
 $(link_port_build)/floorplan.odb: $(link_port_build)/synth.v $(link_port_build)/floorplan.inputs
 	$(link_port_env) flow/stage.sh link_port floorplan flow/link_port/floorplan.tcl $<
@@ -91,14 +90,8 @@ $(link_port_build)/global_route.odb: $(link_port_build)/hold.odb $(link_port_bui
 $(link_port_build)/route.odb: $(link_port_build)/global_route.odb $(link_port_build)/route.inputs
 	$(link_port_env) flow/stage.sh link_port route flow/scripts/route.tcl $<
 
-# shift-mode hold once more on the extraction of the routed partition, since
-# its scan inputs came out 3.4 ps short at the fast corner after routing;
-# only the new cells' nets are routed again
-$(link_port_build)/eco_shift.odb: $(link_port_build)/route.odb $(link_port_build)/eco_shift.inputs
-	$(link_port_env) FLOW_SDC="$(LINK_PORT_HOLD_SDC)" flow/stage.sh link_port eco_shift flow/scripts/eco.tcl $<
-
 link_port_final := $(addprefix $(link_port_build)/final.,odb def v spef)
-$(link_port_final) &: $(link_port_build)/eco_shift.odb $(link_port_build)/final.inputs
+$(link_port_final) &: $(link_port_build)/route.odb $(link_port_build)/final.inputs
 	$(link_port_env) flow/stage.sh link_port final flow/scripts/final.tcl $<
 
 $(link_port_build)/final.gds: $(link_port_build)/final.def flow/stream.sh
