@@ -56,9 +56,9 @@ foreach {orient offset} {R0 2.2 MY 0.2} {
 # repeat every 1.536 um, and pdngen takes the offset to a strap's centre line,
 # which is the rail's (VSS at 0.096 and VDD at 0.864 um from the unturned
 # macro's south edge)
-foreach {orient vss_offset vdd_offset} {R90 0.256 1.024 R270 0.096 0.864} {
+foreach {orient vss_offset vdd_offset halo} {R90 0.256 1.024 {1.0 0.0 1.0 1.0} R270 0.096 0.864 {1.0 1.0 1.0 0.0}} {
   define_pdn_grid -name landing_$orient -voltage_domains CORE -macro -cells fakeregfile_64x64 \
-    -orient $orient -halo {1.0 1.0 1.0 1.0}
+    -orient $orient -halo $halo
   add_pdn_stripe -grid landing_$orient -layer M5 -width 0.12 -pitch 1.536 -offset $vss_offset -nets VSS
   add_pdn_stripe -grid landing_$orient -layer M5 -width 0.12 -pitch 1.536 -offset $vdd_offset -nets VDD
   add_pdn_connect -grid landing_$orient -layers {M4 M5}
