@@ -24,12 +24,6 @@ set cell_padding 0
 set landing_row middle
 set routing_list_pins centre
 
-# Turned on their side, the landing macros' M4 pins sit on an east-west edge,
-# where an M4 wire cannot reach them, so the router lands a via inside each pin.
-if {$landing_row eq "stacked"} {
-  set via_in_pin_layer M4
-}
-
 # placement headroom over the densest feasible spread
 set density_margin 0.10
 

@@ -4,11 +4,7 @@ if {![info exists route_iterations]} {
   set route_iterations 64
 }
 
-set route_args {}
-if {[info exists via_in_pin_layer]} {
-  lappend route_args -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
-}
-detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter $route_iterations -verbose 1 {*}$route_args
+detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/route.antennas.txt
 
 write_db $::env(FLOW_OUTPUT)
