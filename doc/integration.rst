@@ -570,8 +570,9 @@ measures stands as a row of the sign-off's pending list.
        errors), cause not yet known
      - pass
    * - mutant survivors
-     - 6 of 50 in the partition and 7 of 50 at the top, above both bars,
-       none with a test of its own (run record "Mutant survivors")
+     - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
+       each hidden at the ports by the lines that the run record "Mutant
+       survivors" gives
      - a test for each survivor
    * - the top from a clean checkout
      - ``make all`` has not been run end to end for the top

@@ -369,6 +369,18 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      -
+   * - mutant survivors: tests of the RX clock root in test mode and of an
+       OFFSETS held across a batch end
+     - f4ac4e5, whose RTL is that of 31d82d4
+     - link_port and permuter
+     - RTL
+     - link_port 100% / 100%, 29 of 30 and 16 of 20 caught; permuter 99.6% /
+       99.4%, 26 of 30 and 18 of 20; two cores, 35 and 40 minutes for the
+       mutants
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -62,8 +62,8 @@ netlist of `c3664a3` (RTL of `85f50d0`, whose logic `304986e` keeps) with
 the signed-off partition's views, and from `signoff run
 signoff/permuter.toml --record` (pending rows of `be240f5`) and `make own-checks CHECKS_STAGE=final` on
 that routed top (`runs/top_grid.rst`). Bench, coverage and mutant figures
-are from the RTL and bench of `31d82d4`, which holds the rule 3 change of
-`b78926a` (`runs/rule3_abort.rst`, `runs/mutants.rst`).
+are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
+(`runs/rule3_abort.rst`), with the bench of `f4ac4e5` (`runs/mutants.rst`).
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ are from the RTL and bench of `31d82d4`, which holds the rule 3 change of
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
-| Mutants caught, all / control | 85% / 70% | link_port 93.3% / 75% (28 of 30, 15 of 20); permuter 86.7% / 85% (26 of 30, 17 of 20) | `signoff run --only ...,mutants` at each level, RTL and bench of `31d82d4` | met |
+| Mutants caught, all / control | 85% / 70% | link_port 96.7% / 80% (29 of 30, 16 of 20); permuter 86.7% / 90% (26 of 30, 18 of 20) | `signoff run --only ...,mutants` at each level, RTL of `31d82d4` and bench of `f4ac4e5` | met |
 | Coverage, lines / branches | 90% / 90% | link_port 100% / 100%; permuter 99.6% / 99.4% | same | met |
 | Partition routed setup, SS | 0 | core_clk +37.2 ps (flow report) | flow final report | met |
 | Partition routed hold, FF | 0 | +3.7 ps (flow report) | same | met |
@@ -171,10 +171,13 @@ Open (each failing check is a row of `signoff/pending`):
   16 and 21), on the commit before the rule 3 change as well: batch 1
   after the sweep's resets ends with BATCH_ERROR. `make bench-misses` runs
   two of them; the listed run (seed 7) passes.
-- Mutant survivors: 7 of 50 in the partition's run and 7 of 50 at the top,
-  above both bars. For each, `runs/mutants.rst` gives the lines that make
-  it invisible at the ports under the specification's inputs (equivalent
-  after the minimum reset, or seen only in test mode); none has a test.
+- Mutant survivors: 5 of 50 in the partition's run and 6 of 50 at the top
+  (bench of `f4ac4e5`), above both bars. Three earlier survivors are now
+  caught by tests of the RX clock root in test mode and of an OFFSETS held
+  across a batch end. For each of the rest, `runs/mutants.rst` gives the
+  lines that hide it at the ports (equivalent with the specified clocks or
+  after the minimum reset, a latency that the interface leaves free, or a
+  register that is undefined after an error).
 
 ## Use
 
