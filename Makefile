@@ -72,7 +72,7 @@ rx-latency:
 # listed misses of the bench (tb/pending): each case still fails, and its errors are printed
 bench_miss_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   tests/kit_cells.v tb/tb_pkg.sv tb/link_peer.sv tb/permuter_tb.sv
-bench_misses := "+test=reset_sweep +seed=14" "+test=reset_sweep +seed=21"
+bench_misses := "+test=reset_sweep +seed=15" "+test=reset_sweep +seed=21"
 
 bench-misses:
 	rm -rf build/bench_misses

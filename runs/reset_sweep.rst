@@ -75,9 +75,10 @@ controller should therefore not end a failed batch while a port's
                    (batch_error ? drained_error && aborts_done && heard == '1 && links_settled : recv_done);
 
 This holds the end of a failed batch back by at most two cycles, and only
-while links go down. A clean end is unchanged. The change is not applied,
-since the RTL is frozen and needs this reason recorded first. It was run on a
-copy.
+while links go down. A clean end is unchanged. The change was run on a copy
+and is not applied: in this round the RTL stays frozen except for the rule 3
+change, so the sweep's seeds 15, 16 and 21 stay listed misses
+(``make bench-misses`` runs 15 and 21, and both fail as before).
 
 Bench: a peer's reset after it had left batch 0
 -----------------------------------------------
@@ -92,7 +93,7 @@ of tag 1. The permuter kept it and failed batch 1 as it started (rule 2). The
 permuter followed the specification here. The clean batch 1 that the test
 expected rested on timing that the specification does not give.
 
-With the bench change, a peer holds a failed batch open while a reset armed
+With the bench change, committed with this record's update, a peer holds a failed batch open while a reset armed
 on its data is still on the channel, as a chiplet that still waits for its
 other peers would (``link_peer.sv``, ``reset_on_channel``). The reset then
 lands in the peer's batch 0, as the test means it to. The sweep also fails

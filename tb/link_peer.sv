@@ -301,13 +301,31 @@ module link_peer (
     receive_closed[batch] = 0;
   endfunction
 
+  // an armed reset whose data word is still on the channel
+  function automatic bit reset_on_channel();
+    int index;
+    if (reset_on_data_word[me] < 0) begin
+      return 0;
+    end
+    for (int i = 0; i < channel_cycles; i++) begin
+      index = (channel_in - channel_cycles + i + PIPE_DEPTH) % PIPE_DEPTH;
+      if (channel_data[index] && channel_word[index] == reset_on_data_word[me]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // requester and responder decisions, once per link cycle
   function automatic void supervise(logic [3:0] credit_seen);
     logic [EXPERTS-1:0][25:0] entries;
     if (batch_failed[batch]) begin
       end_batch_error(batch);
     end
-    if (failing && heard && !(send_open && send_batch == batch)) begin
+
+    // a failed batch is held open while a reset armed on its data is still on the way, as a chiplet
+    // still waiting for its other peers would, so that the reset lands in this batch at both ends
+    if (failing && heard && !(send_open && send_batch == batch) && !reset_on_channel()) begin
       enter_batch(batch + 1);
       if (abort_next) begin
         abort_next = 0;

@@ -2181,6 +2181,13 @@ module permuter_tb;
         end
       end
     join
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (reset_on_data_word[p] >= 0) begin
+        fail($sformatf("link %0d saw no data word %0d before batch %0d ended", p, reset_on_data_word[p], b));
+        reset_on_data_word[p] = -1;
+      end
+    end
     wait_links_up();
 
     b = 1;
