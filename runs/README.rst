@@ -382,5 +382,51 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
 
+   * - top at 56% (54.54 um strip), current scripts, plain; two rounds of global routing
+     - c2f6a9e to 239498b
+     - permuter
+     - global route (probe)
+     - not read
+     - shift stage -27.3
+     - 1,350 (M6 942, M4 300, M2 106), 90% at port 4's landing pair
+     - not run
+     - not read
+   * - top at 56%, attempts a (padding), b (pairs at the north edge), c (routing-list pins in the west)
+     - 239498b
+     - permuter
+     - global route, stopped while still congested
+     - not read
+     - not read
+     - after two rounds 1,520 / 5,866 / 4,448
+     - not run
+     - not read
+   * - top at 56%, attempt b2 (stacked pairs turned on their side)
+     - 13204fc, 51839f3
+     - permuter
+     - detailed route, stopped by DRT-0255 at the turned macros' pins, 40% into the first pass
+     - core -80.7 / -6,411.3 (global route)
+     - core -43.0 (global route)
+     - 0 after 10 rounds
+     - 10,576 at 40% of the first pass
+     - 62,301 cells
+   * - top, attempt a on a strip 20 rows taller (59.94 um, 50.9%)
+     - 239498b
+     - permuter
+     - detailed route, first pass
+     - core -95.0 / -3,689.8 (global route)
+     - core -93.0 (global route, no hold repair there)
+     - 0 after 13 rounds
+     - 34,051 after the first pass
+     - 61,433 cells
+   * - recorded top with no power added to the SRAM macros
+     - c2f6a9e limits (routed top of e818d4d)
+     - permuter
+     - signoff run --only power,ir
+     - not run
+     - not run
+     - not run
+     - not run
+     - power 344.3 mW; IR VDD 1.55%, VSS 1.94%; landing macros 6.05 to 6.07 mW each
+
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -81,21 +81,22 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
 | Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
 | Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
-| Top starting utilization | 56% | 46.4%: the strip is 42 rows taller than 56% gives, since at 56% detailed routing left 80,091 violations; 55.1% after routing | top floorplan, `make check-utilization` | open |
+| Top starting utilization | 56% | 46.4% on the recorded top, whose strip is 42 rows taller than 56% gives; 55.1% after routing. Five attempts at 56% did not route: with the landing pairs back to back, global routing stays congested at port 4's pair (padding, pairs at the north edge, routing-list pins in the west); stacked pairs turned on their side clear global routing but put the macros' pins out of the router's reach | top floorplan, `make check-utilization`; `runs/top_outline.rst` | open |
+| Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished | top route | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_outline.rst` | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
-| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | open in sign-off, met flat |
+| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains (24 of them through the partitions), 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 3.8 ps (SS) and 2.8 ps (FF); RX spread 51.3 ps (SS) and 26.2 ps (FF) | `make check-lanes` (flat) | met |
 | Flat timing, routed top with the routed partition | 0 | func SS setup -64.9 ps (22 endpoints), SS hold -145.2 ps, FF hold -73.2 ps (2,057); shift hold -46.1 ps (SS), -43.0 ps (FF) | `make check-flat-timing` | open |
-| Top IR drop per rail | at most 2% | VDD 1.92%, VSS 2.37% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro | `signoff run` permuter with the committed bumps | VDD met, VSS open |
+| Top IR drop per rail | at most 2% | VDD 1.55%, VSS 1.94% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro, with the landing macros at their typical views' 6.05 to 6.07 mW each and no power added | `signoff run --only power,ir` permuter on the recorded top, limits of `c2f6a9e` | met |
 | SLVT share | at most 32% of cells | 8.3% (20,112 of 243,409) | `make check-slvt` | met |
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 243,409 (8 x 22,512 + 63,313, routed); the top's own logic synthesizes to 48,165 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Top power, TT, the eight partitions included | none set | 368 mW (an estimate: typical-only SRAM views) | `signoff run` permuter, power | recorded |
+| Top power, TT, the eight partitions included | none set | 344 mW (an estimate: typical-only SRAM views; 368 mW with the 1.5 mW once added to each macro) | `signoff run --only power,ir` permuter | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks); permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (rows of `signoff/pending`) | `runs/signoff.csv`, `runs/top_grid.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
