@@ -26,9 +26,3 @@ set leaf_buffer BUFx6f_ASAP7_75t_SL
 set leaf_driver BUFx12f_ASAP7_75t_L
 set leaf_fanout 20
 set hold_margin 5
-# The shift-mode hold stage repairs on placement estimates, and after routing
-# a scan input of the rebuilt partition still missed hold by 3.4 ps at the fast
-# corner in sign-off, so that stage keeps a wider margin. Repair on the routed
-# database is no way out here: its detailed route read the guides of every
-# net and routed the whole block again over its wires.
-set shift_hold_margin 12

@@ -3,9 +3,6 @@ source $::env(FLOW_DIR)/scripts/dont_use.tcl
 if {![info exists hold_margin]} {
   set hold_margin 5
 }
-if {[info exists shift_hold_margin]} {
-  set hold_margin $shift_hold_margin
-}
 
 # The stages before read both modes in one pass, where the functional bounds
 # of the reset ports leave their removal checks against the test clock
