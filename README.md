@@ -18,19 +18,22 @@ pairs in the strip above each partition's receive half, M1 to M4 shown; red
 marks the router's remaining violations) and the placed partition
 (send-buffer macros on its west edge, link pins on its south edge).
 
-**Status: the partition is signed off, the top is not.** The partition
-`link_port` is routed, filled and streamed to GDS, with its views written
-from the routed database, and its full `signoff run` ends SIGNOFF PASS
-(27 checks pass, none pending) on the RTL before the rule 3 change. The top
-is routed, filled, extracted and streamed to GDS with the partition's layout, and its full `signoff run`
-leaves routing, drc, lvs, slack, clocks, electrical and ir open, each a row
-of `signoff/pending` with its figure and cause. Its strip is 42 rows taller
-than the specification's 56% starting utilization gives (46.4% at the
-start), since the strip at 56% did not route. The recorded top was routed
-with one pass of the detailed router, which leaves 29,739 violations, so
-its GDS is not clean. The route stage now runs the router to its end; a run
-of it came down to 224 violations after six passes (about five hours) but
-was not finished, so no routed top of the current scripts exists yet.
+**Status: neither level is signed off at the current RTL.** The partition
+`link_port` was signed off (SIGNOFF PASS, 27 checks) on the RTL before the
+rule 3 change, and that layout, its views and the recorded top use it. With
+the change the partition was built again (`runs/link_port_rebuild.rst`): it
+is two rows taller (6,296.7 um2 against the 6,300 um2 goal), routes clean,
+and its sign-off passed every check that it read except shift-mode hold at
+one scan input (-3.85 ps at FF), which the hold stage now covers; the build
+with that fix had not been signed off when these figures were written. The
+top is routed, filled, extracted and streamed to GDS with the earlier
+partition's layout, and its full `signoff run` leaves routing, drc, lvs,
+slack, clocks and electrical open, each a row of `signoff/pending` with its
+figure and cause. Its strip is 42 rows taller than the specification's 56%
+starting utilization gives (46.4% at the start); five attempts at 56% did
+not route (`runs/top_outline.rst`). The recorded top was routed with one
+pass of the detailed router, which leaves 29,739 violations, so its GDS is
+not clean.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
 been made since, each for a failing check or test. Four immediate
@@ -44,8 +47,8 @@ COUNTS or OFFSETS of the same batch, and that frame is then dropped unsent.
 The bench's `test=protocol rule=3` had failed because a peer whose control
 credit was held received the permuter's OFFSETS before the ABORT, against
 rule 3 of the plan (`runs/rule3_abort.rst`). This change adds logic to the
-partition, so its routed database and its sign-off are of the RTL before
-it. A later change needs a reason from a report, a review or a failing
+partition, so the partition was built again with it
+(`runs/link_port_rebuild.rst`). A later change needs a reason from a report, a review or a failing
 test.
 
 <img src="doc/images/link_port_route.png" width="120" alt="routed partition">
@@ -97,7 +100,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 243,409 (8 x 22,512 + 63,313, routed); the top's own logic synthesizes to 48,165 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Top power, TT, the eight partitions included | none set | 344 mW (an estimate: typical-only SRAM views; 368 mW with the 1.5 mW once added to each macro) | `signoff run --only power,ir` permuter | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks); permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (rows of `signoff/pending`) | `runs/signoff.csv`, `runs/top_grid.rst` | link_port met, permuter open |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks) on the RTL before the rule 3 change; rebuilt with it, every check read passed except shift-mode hold at one scan input (-3.85 ps), whose fix is built but not yet signed off; permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (ir since met with no power added to the macros) | `runs/signoff.csv`, `runs/top_grid.rst`, `runs/link_port_rebuild.rst` | open |
 
 ## What is closed and what is open
 
@@ -110,8 +113,8 @@ Closed:
   the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS, its views one corner a session from the routed
-  database, and its full sign-off run, SIGNOFF PASS, recorded in
-  `runs/signoff.csv`;
+  database, and its full sign-off run, SIGNOFF PASS on the RTL before the
+  rule 3 change, recorded in `runs/signoff.csv`;
 - the top through every stage to GDS on the signed-off partition's views:
   the clock tree with its trunk to the partitions, the clock gates' branches
   balanced against the ungated registers, the landing macros' write clocks
@@ -134,22 +137,33 @@ Open (each failing check is a row of `signoff/pending`):
   end. On the same global routes the later passes left 7,271, 5,575, 947,
   456 and 224 violations, 30 to 70 minutes each, and that run was not finished
   (`runs/top_route_passes.rst`).
-- Top utilization: 46.4% at the start against the specification's 56%,
-  since the strip is 42 rows taller to route (`doc/plan.rst`, section
-  "Floorplan").
+- Top utilization and die area: 46.4% at the start against the
+  specification's 56% and 75,874 um2 against the 71,500 um2 goal, since the
+  strip is 42 rows taller to route. At 56% the landing pairs back to back
+  leave too few east-west tracks at port 4's pair for the 1,370 nets that
+  cross it, whether the cells are padded, the pairs moved to the north edge
+  or the routing-list pins moved west; stacked pairs turned on their side
+  clear global routing, but the router cannot reach the turned macros'
+  pins; a strip 20 rows taller left 34,051 violations after the first pass
+  (`runs/top_outline.rst`).
 - Top timing after routing: core_clk setup -67.7 ps and hold -37.6 ps at
   sign-off (-57.8 ps at SS), shift-mode hold -73.2 ps. The routed top has
   no repair after routing. On its extraction, setup repair reached -8.4 ps,
   and hold repair, with the landing macros' inputs set aside in a first
   pass, reached its 10 ps margin on every register with 461 buffers
-  (`runs/top_eco.rst`). The repair stage's detailed route needs a routed
-  database without violations, or it reroutes the whole die; it now retries
-  after DRT-1231 without the named cell's wires, which has not been run.
+  (`runs/top_eco.rst`). The repair stage's detailed route does not work as
+  it stands: run on the routed partition, it read the guides of every net
+  and routed the whole block again over its wires (626,918 violations at
+  90% of its first pass, `runs/link_port_rebuild.rst`). The router also
+  cannot resume a stopped route from its database, so a top route must run
+  to its end, over five hours, in one go.
 - The TX window at the top's pins, read through the partition's timing
   view, misses by 10.6 ps (setup) and 13.2 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
   partition's own run takes off as common path (+4.1 / +1.9 ps there,
-  +4.8 / +2.3 ps in flat timing).
+  +4.8 / +2.3 ps in flat timing). It stands as a `tool:` row with those
+  checks in its place. A shorter tx_clk tree was not tried: closing the
+  miss that way would take the whole domain's tree to about 100 ps.
 - core_clk skew across the levels, 188.3 ps against 100 ps: the registers
   behind eight of the top's clock gates arrive up to 140 ps after the
   partitions', behind balance cells that overshot. The tree stage now takes
@@ -158,20 +172,22 @@ Open (each failing check is a row of `signoff/pending`):
   routed with it.
   Clock slew over 60 ps on 10 of the top's register clock pins, and data
   slew over 0.32 ns on 47 pins, with no repair after routing.
-- Top IR drop on VSS, 2.37% against 2% (VDD 1.92%), at port 0's upper
-  landing macro, which draws 7.6 mW by the kit's typical-only view (the
-  specification budgets 1.5 mW).
 - The recorded top was built stage by stage with the scripts of `e818d4d`
   in a folder of its own, from the grid stage on, on the floorplan and
   netlist of an earlier run. The later changes to the tree, route and
   repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
   committed files, which has not been run end to end for the top.
-- The partition's layout and sign-off predate the rule 3 change of
-  `b78926a`, so the partition must be built and signed off again.
-- The bench's reset sweep fails with four of twelve further seeds (14, 15,
-  16 and 21), on the commit before the rule 3 change as well: batch 1
-  after the sweep's resets ends with BATCH_ERROR. `make bench-misses` runs
-  two of them; the listed run (seed 7) passes.
+- The partition's signed-off layout predates the rule 3 change of
+  `b78926a`. The rebuilt partition's sign-off missed shift-mode hold at a
+  scan input by 3.85 ps; the build with the hold stage's fix (`43f209d`)
+  has still to be signed off, and the top to be built on it.
+- The bench's reset sweep fails with seeds 15, 16 and 21: the offset
+  controller ends a failed batch in the cycle that a link goes down, and
+  that link's reset, reported a cycle later, fails the next batch too. A
+  16-line change of `offset_controller.sv` passes seeds 1 to 100, but the
+  RTL stays frozen in this round except for rule 3, and the plan has yet to
+  say to which batch such a reset belongs (`runs/reset_sweep.rst`).
+  `make bench-misses` runs seeds 15 and 21; the listed run (seed 7) passes.
 - Mutant survivors: 5 of 50 in the partition's run and 6 of 50 at the top
   (bench of `f4ac4e5`), above both bars. Three earlier survivors are now
   caught by tests of the RX clock root in test mode and of an OFFSETS held
