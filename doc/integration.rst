@@ -341,9 +341,10 @@ its section "Power grid".
 
 The static drop budget is 3% a rail, shared as 1% inside the partition and
 2% at the top. The sign-off's IR check takes the power of the workload at TT,
-368 mW for the whole block with the partitions, and feeds each bump at its
-pad. That power is an estimate, because each landing macro draws 7.6 mW by
-its typical-only view against the 1.5 mW that the specification budgets.
+344 mW for the whole block with the partitions, and feeds each bump at its
+pad. That power is an estimate, because each landing macro draws what its
+typical-only view gives, 6.05 to 6.07 mW, about four times the 1.5 mW that
+the specification budgets; nothing is added to it.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +358,10 @@ its typical-only view against the 1.5 mW that the specification budgets.
      - 1%
      - ``signoff run`` link_port, ir
    * - ``permuter``
-     - VDD 1.92%, VSS 2.37%
+     - VDD 1.55%, VSS 1.94%
      - 2%
-     - ``signoff run --only ir`` on the recorded top with the committed bumps
+     - ``signoff run --only power,ir`` on the recorded top with the committed
+       bumps, limits of ``c2f6a9e``
 
 Timing views
 ------------
@@ -539,9 +541,11 @@ measures stands as a row of the sign-off's pending list.
    * - top DRC and LVS
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
      - clean
-   * - top starting utilization
-     - 46.4%, with the strip 42 rows taller to route
-     - 56%
+   * - top starting utilization and die area
+     - 46.4% and 75,874 um2, with the strip 42 rows taller to route; no
+       outline at 56% has routed (run record "Top outline at the
+       specification's 56%")
+     - 56%, 71,500 um2
    * - top ``core_clk`` setup at SS, hold at FF and at SS
      - -67.7 ps, -37.6 ps, -57.8 ps
      - 0
@@ -557,17 +561,17 @@ measures stands as a row of the sign-off's pending list.
    * - clock slew and data slew
      - over 60 ps on 10 register clock pins, over 0.32 ns on 47 pins
      - 60 ps, 0.32 ns
-   * - top static IR drop, VSS
-     - 2.37% (VDD 1.92%)
-     - 2%
    * - RTL newer than the routed databases
      - the partition now launches an ABORT ahead of a held COUNTS or OFFSETS
-       of its batch (rule 3 of the plan, commit ``b78926a``), which no routed
-       database holds yet
-     - both levels routed from the current RTL
+       of its batch (rule 3 of the plan, commit ``b78926a``); the partition
+       has been built again with it but not yet signed off, and the top
+       still holds the earlier partition
+     - both levels routed and signed off from the current RTL
    * - bench reset sweep
-     - ``+test=reset_sweep`` fails with seeds 14, 15, 16 and 21 (23 to 27
-       errors), cause not yet known
+     - ``+test=reset_sweep`` fails with seeds 15, 16 and 21: the offset
+       controller ends a failed batch in the cycle that a link goes down,
+       and that link's reset fails the next batch too (run record "Reset
+       sweep"); the RTL change that mends it is not applied
      - pass
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
