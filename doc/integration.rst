@@ -571,7 +571,8 @@ measures stands as a row of the sign-off's pending list.
      - ``+test=reset_sweep`` fails with seeds 15, 16 and 21: the offset
        controller ends a failed batch in the cycle that a link goes down,
        and that link's reset fails the next batch too (run record "Reset
-       sweep"); the RTL change that mends it is not applied
+       sweep: one link reset failing two batches"); the RTL change that
+       mends it is not applied
      - pass
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
