@@ -428,5 +428,42 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - power 344.3 mW; IR VDD 1.55%, VSS 1.94%; landing macros 6.05 to 6.07 mW each
 
+   * - partition rebuilt with the rule 3 RTL, first build
+     - b78926a RTL, 2b565db scripts
+     - link_port
+     - GDS; signoff run stopped after 27 checks
+     - core +46.5 (flow)
+     - core +2.6 (flow); sign-off shift FF -3.4 (2 endpoints)
+     - 16 before the north-west keep-out, then 0
+     - 0
+     - 22,450 cells, 3,535.1 um2
+   * - partition, repair stage on the routed database (shift-mode hold)
+     - 1127f94
+     - link_port
+     - detailed route stopped at 90% of its first pass
+     - not read
+     - 17 buffers inserted
+     - not run
+     - 626,918 (the whole block routed again)
+     - not kept
+   * - partition, shift-mode hold stage with a 12 ps margin
+     - c838e86
+     - link_port
+     - GDS; signoff run stopped after 22 checks
+     - core +5.4 (flow)
+     - sign-off shift FF -3.85 (1 endpoint)
+     - 0
+     - 0
+     - 22,966 cells, 3,572.7 um2
+   * - partition, scan inputs repaired against 20 ps less tester delay
+     - 43f209d scripts, signed off at 9e67e76
+     - link_port
+     - GDS, views; signoff run --record, SIGNOFF PASS (28 checks)
+     - core +39.6 (flow), +47.1 sign-off; TX window +4.8
+     - core +3.5 (flow), +2.9 sign-off FF; shift FF +2.9; TX window +1.4
+     - 0
+     - 0
+     - 22,443 cells, 3,534.5 um2; 6,296.7 um2 die; IR 0.52% / 0.47%; 24.1 mW
+
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

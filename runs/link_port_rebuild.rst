@@ -85,11 +85,56 @@ less tester delay, as it already did for the reset ports' removal, and the
 Sign-off
 --------
 
-Not yet run on the final build.
+The partition built from the hold stage on with that change (10 threads)
+routed with no violations, and its full sign-off run (``signoff run
+signoff/link_port.toml --record``, at ``9e67e76``) ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  ir           drop/VDD 0.521 %, drop/VSS 0.47086 % (at most 1)
+   PASS  goals        die_area_um2 6296.7 (at most 6300)
+   SIGNOFF PASS link_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition before and after the rule 3 change (sign-off, SS unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Before (RTL of ``304986e``)
+     - After
+   * - die
+     - 48.384 x 129.600 um
+     - 48.384 x 130.140 um, 6,296.7 um2
+   * - placed cells, cell area
+     - 22,512
+     - 22,443, 3,534.5 um2
+   * - core_clk setup / hold at FF
+     - flow +37.2 / +3.7 ps
+     - flow +39.6 / +3.5 ps; sign-off +47.1 / +2.9 ps
+   * - TX window, setup / hold
+     - +4.1 / +1.9 ps
+     - +4.8 / +1.4 ps (TT +9.2 / +6.7, FF +11.1 / +9.7)
+   * - removal in shift mode
+     - +62.7 ps
+     - +78.9 ps
+   * - IR drop, VDD / VSS
+     - 0.60%
+     - 0.52% / 0.47%
+   * - power at TT
+     - 27.4 mW, with 1.5 mW added to each send-buffer macro
+     - 24.1 mW, each send-buffer macro 5.78 mW by its typical view alone
+
+Each send-buffer macro still draws more than the 1.5 mW that the
+specification takes for an SRAM macro.
 
 Not run or not checked
 ----------------------
 
 The first two builds' sign-off runs were stopped once the slack item had
 failed (after 27 and 22 checks); their gatesim, mutants, ir and goals were
-not read.
+not read. The final build's stages were run by hand in the order and with the
+commands of ``flow/flow.mk``, since ``make`` would have synthesized the
+partition again after a change to the bench's run list in its design file;
+the synthesis inputs of the RTL are unchanged. The deck ran on 36 of the
+die's 70 windows, as the sign-off draws them. No top has been built on this
+partition yet.

@@ -2,20 +2,20 @@ name,figure,value
 link_port,bench_link_bits_per_cycle,128
 link_port,bench_release_to_credit_cycles,4.3
 link_port,bench_row_pair_cycles,256
-link_port,cell_area_um2,3529.75
-link_port,core_area_um2,6079.51
-link_port,die_area_um2,6270.57
-link_port,excepted_endpoints,1458
+link_port,cell_area_um2,3534.54
+link_port,core_area_um2,6105.05
+link_port,die_area_um2,6296.69
+link_port,excepted_endpoints,1564
 link_port,exceptions,24
-link_port,hold_slack_ns,0.001894
+link_port,hold_slack_ns,0.001408
 link_port,max_delays_ns,1.9088
 link_port,multicycles,-1
 link_port,period_ns,0.909
-link_port,power_mw,27.4192
-link_port,setup_slack_ns,0.004137
-link_port,synth_cells,20205
-link_port,timed_endpoints,19251
-link_port,wire_length_um,156298
+link_port,power_mw,24.1058
+link_port,setup_slack_ns,0.00482
+link_port,synth_cells,20203
+link_port,timed_endpoints,19291
+link_port,wire_length_um,142718
 permuter,bench_link_bits_per_cycle,128
 permuter,bench_release_to_credit_cycles,4.3
 permuter,bench_row_pair_cycles,256

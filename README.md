@@ -18,22 +18,19 @@ pairs in the strip above each partition's receive half, M1 to M4 shown; red
 marks the router's remaining violations) and the placed partition
 (send-buffer macros on its west edge, link pins on its south edge).
 
-**Status: neither level is signed off at the current RTL.** The partition
-`link_port` was signed off (SIGNOFF PASS, 27 checks) on the RTL before the
-rule 3 change, and that layout, its views and the recorded top use it. With
-the change the partition was built again (`runs/link_port_rebuild.rst`): it
-is two rows taller (6,296.7 um2 against the 6,300 um2 goal), routes clean,
-and its sign-off passed every check that it read except shift-mode hold at
-one scan input (-3.85 ps at FF), which the hold stage now covers; the build
-with that fix had not been signed off when these figures were written. The
-top is routed, filled, extracted and streamed to GDS with the earlier
-partition's layout, and its full `signoff run` leaves routing, drc, lvs,
-slack, clocks and electrical open, each a row of `signoff/pending` with its
-figure and cause. Its strip is 42 rows taller than the specification's 56%
-starting utilization gives (46.4% at the start); five attempts at 56% did
-not route (`runs/top_outline.rst`). The recorded top was routed with one
-pass of the detailed router, which leaves 29,739 violations, so its GDS is
-not clean.
+**Status: the partition is signed off, the top is not.** The partition
+`link_port`, rebuilt with the rule 3 change (`runs/link_port_rebuild.rst`),
+is routed, filled and streamed to GDS, with its views written from the
+routed database, and its full `signoff run` ends SIGNOFF PASS (28 checks
+pass, none pending). It is two rows taller than before (6,296.7 um2 against
+the 6,300 um2 goal). The top is routed, filled, extracted and streamed to
+GDS with the partition's earlier layout, from before the rule 3 change, and
+its full `signoff run` leaves routing, drc, lvs, slack, clocks and
+electrical open, each a row of `signoff/pending` with its figure and cause.
+Its strip is 42 rows taller than the specification's 56% starting
+utilization gives (46.4% at the start); five attempts at 56% did not route
+(`runs/top_outline.rst`). The recorded top was routed with one pass of the
+detailed router, which leaves 29,739 violations, so its GDS is not clean.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
 been made since, each for a failing check or test. Four immediate
@@ -55,11 +52,10 @@ test.
 
 ## Targets and results
 
-Partition figures come from the flow of commit `685433c`, which adds
-`-nordff` to its synthesis (the stage scripts are those of `e9a76aa`), and
-from `signoff run signoff/link_port.toml --record` on that routed database
-with the RTL of `304986e` (`runs/link_port_route.rst`, section "Synthesis
-without read registers"; `runs/assertion_guards.rst`). Top figures come from
+Partition figures come from the partition rebuilt with the rule 3 RTL
+(`b78926a`) and the stage scripts of `43f209d`, and from `signoff run
+signoff/link_port.toml --record` on that routed database at `9e67e76`
+(`runs/link_port_rebuild.rst`). Top figures come from
 the stage scripts of `e818d4d` run from the grid stage on the floorplan and
 netlist of `c3664a3` (RTL of `85f50d0`, whose logic `304986e` keeps) with
 the signed-off partition's views, and from `signoff run
@@ -76,14 +72,14 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
 | Mutants caught, all / control | 85% / 70% | link_port 96.7% / 80% (29 of 30, 16 of 20); permuter 86.7% / 90% (26 of 30, 18 of 20) | `signoff run --only ...,mutants` at each level, RTL of `31d82d4` and bench of `f4ac4e5` | met |
 | Coverage, lines / branches | 90% / 90% | link_port 100% / 100%; permuter 99.6% / 99.4% | same | met |
-| Partition routed setup, SS | 0 | core_clk +37.2 ps (flow report) | flow final report | met |
-| Partition routed hold, FF | 0 | +3.7 ps (flow report) | same | met |
-| TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.1 / +8.7 / +10.6 ps, hold +1.9 / +7.0 / +9.9 ps | `signoff run` link_port, slack | met |
-| Partition removal, shift mode | 0 | +62.7 ps SS | same | met |
+| Partition routed setup, SS | 0 | core_clk +39.6 ps (flow report), +47.1 ps in sign-off | flow final report; `signoff run` link_port, slack | met |
+| Partition routed hold, FF | 0 | +3.5 ps (flow report), +2.9 ps in sign-off | same | met |
+| TX window against tx_fclk, SS / TT / FF | ±30 ps | setup +4.8 / +9.2 / +11.1 ps, hold +1.4 / +6.7 / +9.7 ps | `signoff run` link_port, slack | met |
+| Partition removal and hold, shift mode | 0 | removal +78.9 ps SS; hold +15.5 ps SS, +2.9 ps FF | `signoff run` link_port, slack | met |
 | Partition DRC (router and deck) | 0 | 0 | same | met |
 | Partition slew, SS | 0.32 ns | 0 pins over | same, electrical | met |
-| Partition utilization after routing | 62% at the start | 61.9% at the start, 68% final, 22,512 placed cells | flow | met |
-| Partition IR drop per rail | at most 1% | 0.60% | `signoff run` link_port, ir | met |
+| Partition utilization after routing | 62% at the start | 62% at the start (478 rows), 22,443 placed cells, 3,534.5 um2 | flow | met |
+| Partition IR drop per rail | at most 1% | VDD 0.52%, VSS 0.47% | `signoff run` link_port, ir | met |
 | Top starting utilization | 56% | 46.4% on the recorded top, whose strip is 42 rows taller than 56% gives; 55.1% after routing. Five attempts at 56% did not route: with the landing pairs back to back, global routing stays congested at port 4's pair (padding, pairs at the north edge, routing-list pins in the west); stacked pairs turned on their side clear global routing but put the macros' pins out of the router's reach | top floorplan, `make check-utilization`; `runs/top_outline.rst` | open |
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
@@ -98,9 +94,9 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Top IR drop per rail | at most 2% | VDD 1.55%, VSS 1.94% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro, with the landing macros at their typical views' 6.05 to 6.07 mW each and no power added | `signoff run --only power,ir` permuter on the recorded top, limits of `c2f6a9e` | met |
 | SLVT share | at most 32% of cells | 8.3% (20,112 of 243,409) | `make check-slvt` | met |
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 243,409 (8 x 22,512 + 63,313, routed); the top's own logic synthesizes to 48,165 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
-| Partition power, TT | none set | 27.4 mW (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
+| Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Top power, TT, the eight partitions included | none set | 344 mW (an estimate: typical-only SRAM views; 368 mW with the 1.5 mW once added to each macro) | `signoff run --only power,ir` permuter | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (27 checks) on the RTL before the rule 3 change; rebuilt with it, every check read passed except shift-mode hold at one scan input (-3.85 ps), whose fix is built but not yet signed off; permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (ir since met with no power added to the macros) | `runs/signoff.csv`, `runs/top_grid.rst`, `runs/link_port_rebuild.rst` | open |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (28 checks) at the current RTL; permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (ir since met with no power added to the macros) | `runs/signoff.csv`, `runs/top_grid.rst`, `runs/link_port_rebuild.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
 
@@ -112,9 +108,9 @@ Closed:
   passing, with coverage and mutants in CI;
   the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
-  extraction and GDS, its views one corner a session from the routed
-  database, and its full sign-off run, SIGNOFF PASS on the RTL before the
-  rule 3 change, recorded in `runs/signoff.csv`;
+  extraction and GDS at the current RTL, its views one corner a session
+  from the routed database, and its full sign-off run, SIGNOFF PASS,
+  recorded in `runs/signoff.csv`;
 - the top through every stage to GDS on the signed-off partition's views:
   the clock tree with its trunk to the partitions, the clock gates' branches
   balanced against the ungated registers, the landing macros' write clocks
@@ -177,10 +173,8 @@ Open (each failing check is a row of `signoff/pending`):
   netlist of an earlier run. The later changes to the tree, route and
   repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
   committed files, which has not been run end to end for the top.
-- The partition's signed-off layout predates the rule 3 change of
-  `b78926a`. The rebuilt partition's sign-off missed shift-mode hold at a
-  scan input by 3.85 ps; the build with the hold stage's fix (`43f209d`)
-  has still to be signed off, and the top to be built on it.
+- The top has still to be built on the rebuilt partition; the recorded top
+  holds the partition from before the rule 3 change.
 - The bench's reset sweep fails with seeds 15, 16 and 21: the offset
   controller ends a failed batch in the cycle that a link goes down, and
   that link's reset, reported a cycle later, fails the next batch too. A
