@@ -465,5 +465,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 22,443 cells, 3,534.5 um2; 6,296.7 um2 die; IR 0.52% / 0.47%; 24.1 mW
 
+   * - top on the rebuilt partition, committed scripts (strip 42 rows taller, gate trim, north-edge port buffers), to global route
+     - 8e7d8ae scripts, partition of 43f209d
+     - permuter
+     - global route (folder /var/cache/edp/trackK, not routed)
+     - core -15.7 / -120.4 (tree stage), -81.3 / -5,297.1 (global route)
+     - core -46.1 (tree stage), -27.5 (global route)
+     - 0 after 2 rounds
+     - not run
+     - 63,001 cells; 96 ports buffered; die 387.072 x 196.560 um
+
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.
