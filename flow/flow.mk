@@ -10,7 +10,7 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts hold global_route route eco fill final abstract checks image
+flow_stages := cts hold global_route route eco swap fill final abstract checks image
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
@@ -183,11 +183,6 @@ $(permuter_build)/global_route.odb: $(permuter_build)/hold_shift.odb $(permuter_
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
 	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
 
-# setup and hold on the extracted routing, mended in place; its detailed route
-# stops on DRT-1231 at the top (see runs/), so the final stage does not wait for it
-$(permuter_build)/eco.odb: $(permuter_build)/route.odb $(permuter_build)/eco.inputs
-	$(permuter_tree_env) flow/stage.sh permuter eco flow/scripts/eco.tcl $<
-
 # the M8 and M9 mesh of the grid stage, laid again on the routed database; a
 # database routed on the same grid comes out unchanged
 $(permuter_build)/mesh.odb: $(permuter_build)/route.odb $(permuter_build)/pdn.odb flow/permuter/mesh_eco.py
@@ -195,8 +190,14 @@ $(permuter_build)/mesh.odb: $(permuter_build)/route.odb $(permuter_build)/pdn.od
 	  > $(permuter_build)/logs/mesh.log 2>&1 || { tail -5 $(permuter_build)/logs/mesh.log; exit 1; }
 	mv $@.part $@
 
+# setup and hold on the extraction of the routed top, mended by flavor swaps
+# that keep every wire; the router cannot resume from a routed database, so
+# no repair after routing adds cells (runs/top_closure.rst)
+$(permuter_build)/swap.odb: $(permuter_build)/mesh.odb $(permuter_build)/swap.inputs
+	$(permuter_tree_env) flow/stage.sh permuter swap flow/scripts/swap.tcl $<
+
 permuter_final := $(addprefix $(permuter_build)/final.,odb def v spef)
-$(permuter_final) &: $(permuter_build)/mesh.odb $(permuter_build)/final.inputs
+$(permuter_final) &: $(permuter_build)/swap.odb $(permuter_build)/final.inputs
 	$(permuter_tree_env) flow/stage.sh permuter final flow/scripts/final.tcl $<
 
 # the partitions' layout goes in whole
@@ -210,7 +211,7 @@ $(permuter_build)/%.png: $(permuter_build)/%.odb
 views-link_port: $(permuter_block_views) $(link_port_build)/link_port_typ.lib
 
 .PHONY: synth-permuter floorplan-permuter pdn-permuter global_place-permuter place-permuter image-permuter
-.PHONY: cts-permuter global_route-permuter hold_shift-permuter route-permuter eco-permuter final-permuter
+.PHONY: cts-permuter global_route-permuter hold_shift-permuter route-permuter swap-permuter final-permuter
 synth-permuter: $(permuter_build)/synth.v
 floorplan-permuter: $(permuter_build)/floorplan.odb
 pdn-permuter: $(permuter_build)/pdn.odb
@@ -220,7 +221,7 @@ cts-permuter: $(permuter_build)/cts.odb
 global_route-permuter: $(permuter_build)/global_route.odb
 route-permuter: $(permuter_build)/route.odb
 hold_shift-permuter: $(permuter_build)/hold_shift.odb
-eco-permuter: $(permuter_build)/eco.odb
+swap-permuter: $(permuter_build)/swap.odb
 final-permuter: $(permuter_final) $(permuter_build)/final.gds
 image-permuter: $(permuter_build)/place.png $(permuter_build)/final.png
 
