@@ -37,16 +37,22 @@ foreach corner $corners {
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 
-proc summary {label} {
+proc worst {delay scene} {
+  return [get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
+                                  -sort_by_slack] 0] slack]
+}
+proc failing {delay scene} {
+  return [llength [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max 0]]
+}
+# worst slacks after each pass, and the failing endpoints before and after
+proc summary {label {count 0}} {
   global slow fast
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $slow -group_path_count 1 -sort_by_slack] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $fast -group_path_count 1 -sort_by_slack] 0] slack]
-  set failing_setup [llength [find_timing_paths -path_delay max -scenes $slow -group_path_count 100000 \
-                                -endpoint_path_count 1 -slack_max 0]]
-  set failing_hold [llength [find_timing_paths -path_delay min -scenes $fast -group_path_count 100000 \
-                               -endpoint_path_count 1 -slack_max 0]]
-  puts [format "swap: %-14s setup %8.1f ps (%d endpoints)  hold %8.1f ps (%d endpoints)" \
-          $label $setup $failing_setup $hold $failing_hold]
+  set line [format "swap: %-14s setup %8.1f ps  hold %8.1f ps" $label [worst max $slow] [worst min $fast]]
+  if {$count} {
+    append line [format "  failing: setup %d, hold %d endpoints" [failing max $slow] [failing min $fast]]
+  }
+  puts $line
 }
 
 # a cell that may change flavor: a combinational cell of the kit with all three
@@ -126,7 +132,7 @@ foreach inst [$block getInsts] {
 puts "swap: $clock_cells cells drive clock nets and keep their flavor"
 
 set log [open $reports/$stage.swaps.txt w]
-summary before
+summary before 1
 set total 0
 
 # cells that count towards the SLVT share, fill, decap and taps aside
@@ -232,7 +238,7 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
 }
 close $log
 puts "swap: $total cells changed flavor"
-summary after
+summary after 1
 
 write_db $::env(FLOW_OUTPUT)
 source $::env(FLOW_DIR)/scripts/report.tcl
