@@ -1,0 +1,100 @@
+Top closure on the rebuilt partition
+====================================
+
+The top was built again on the partition rebuilt with the rule 3 change
+(``runs/link_port_rebuild.rst``), with the stage scripts of ``a8d6942``,
+stage by stage in a folder of its own, the partition entering as the views
+written one corner a session from its signed-off routed database. Global
+routing ended with no overflow, core_clk setup -81.3 ps (294 endpoints) and
+hold -27.5 ps (52 endpoints) on the global routes, 63,001 cells, die
+387.072 x 196.56 um (the strip of ``runs/top_strip.rst``, 42 rows taller
+than the specification's 56% gives).
+
+The worst setup path there runs from the write port's ready input
+(``wr6_ready``, 500 ps of input delay from the registers' mean) through two
+hold buffers and four gates to the enable of a landing buffer's clock gate;
+the worst hold paths run from the same ready inputs to the landing macros'
+read addresses, which need 50 ps of hold. Repair cannot take both, since
+the same short path is setup-critical through its clock gate and
+hold-critical at the macro.
+
+Detailed routing
+----------------
+
+The route stage ran the router with 12 threads on this global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed (min)
+     - CPU (h:mm)
+   * - 0
+     - 30,155
+     - 44
+     - 6:20
+   * - 1
+     - 6,944
+     - 59
+     - 7:50
+   * - 2
+     - 5,369
+     - 45
+     - 5:21
+
+Twelve threads gave no gain over ten (``runs/top_route_passes.rst``, 49,
+68 and 46 minutes for the same passes on the earlier global routes): the
+router's windows near the landing pairs set the pace of each pass.
+
+Repair after routing: the router's incremental mode
+----------------------------------------------------
+
+Reading the router's source (``FlexDR::main``): when nets arrive with wires
+of their own, the router runs its first three passes in its incremental
+mode, which is meant to route only the nets without wires. The repair stage
+was tried on the routed partition with that in mind: hold repair in the
+functional mode with a margin of 12 ps added 780 buffers; the nets of every
+new, resized or moved cell lost their wires; and the guides of the 22,042
+nets that kept their wires were cleared, so that only the changed nets had
+guides (11,030 of them). The router's first pass (three threads) still
+reported 273,138 violations at 30% and 609,817 at 90%, and after it 1,379
+nets had pins that their wiring did not reach. The earlier trial, with
+every guide kept, had reported 626,918 at 90% of the first pass
+(``runs/link_port_rebuild.rst``). So on this build the router does not
+carry a routed database on, and no repair after routing can add or move
+cells.
+
+Repair after routing: flavor swaps
+----------------------------------
+
+The three threshold-voltage flavors of each kit cell (R, L and SL) have the
+same outline, pins and pin shapes in the kit's LEF; they differ only in the
+implant layers (``RVTN``/``RVTP`` against ``SLVTN``/``SLVTP`` in the
+obstructions). A swap between them therefore keeps every wire and the
+extraction. The new ``swap`` stage (``flow/scripts/swap.tcl``) extracts the
+routed database, then along each failing setup path moves each
+combinational cell one flavor faster (R to L, L to SL) where hold through
+the cell keeps 10 ps, while the SLVT share stays under 30% (the
+specification allows 32%), and along each failing hold path moves cells to
+R where setup through the cell keeps 30 ps. Sequential cells, clock gates,
+cells on clock nets and cells that are not to be touched keep their flavor.
+
+The stage was tried on the signed-off partition's routed database with
+forced targets (every setup path under 300 ps and every hold path under
+15 ps, three passes each): 4,401 cells changed flavor (4,087 for setup, 314
+for hold), core_clk setup at SS went from +39.6 to +128.5 ps, core_clk hold
+at FF stayed at +3.5 ps, and the partition's SLVT share went from 6.8% to
+12.9%. An earlier version that moved each cell straight to SL made 2,931
+swaps for +127.8 ps. The trial
+database was not kept; the partition's sign-off stands on its own route.
+
+Snapshots of the route
+----------------------
+
+The router cannot resume from a database, but it can write one after each
+pass (its ``snapshot`` debug output). The route stage now does so, into
+``route_passes/drt_iterN.odb`` beside the stage's database. Tried on the
+partition's global routes with three threads and three passes, it wrote the
+database of pass 0 with the same 6,542 violations as the partition's own
+route.
