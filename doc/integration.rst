@@ -389,7 +389,9 @@ provides. They are read where that library is installed.
 The TX window must not be judged through a view. Read through the
 partition's view, the top's window misses by 10.6 ps (setup) and 13.2 ps
 (hold) at SS, while the partition's own sign-off gives +4.1 and +1.9 ps and
-flat timing of both levels +4.8 and +2.3 ps. The view turns the partition's
+flat timing of both levels +4.8 and +2.3 ps; with the rebuilt partition's
+views on the same top, the view reads -8.5 and -12.3 ps (run record "Top
+closure on the rebuilt partition"). The view turns the partition's
 ``tx_clk`` tree into one arc to each data pin and one to ``tx_fclk``, so the
 top's 5% derate lengthens one and shortens the other over the whole tree,
 where a flat analysis takes the shared tree off as common path. The block's

@@ -98,3 +98,15 @@ pass (its ``snapshot`` debug output). The route stage now does so, into
 partition's global routes with three threads and three passes, it wrote the
 database of pass 0 with the same 6,542 violations as the partition's own
 route.
+
+The TX window through the partition's view, tried again
+--------------------------------------------------------
+
+``signoff run signoff/permuter.toml --only slack`` (sign-off 1.6d) was run
+on the recorded top of ``runs/top_grid.rst`` with the rebuilt partition's
+views, one corner a session each. The window at the top's pins still misses
+only there: output setup -8.5 ps and output hold -12.3 ps at SS (1,152
+endpoints each), -1.3 and -3.9 ps at TT, for the same cause (the view
+carries the partition's tx_clk tree as separate arcs to the data pins and
+to ``tx_fclk``, so the derate falls on all of it). The ``tool:`` row stands,
+with these figures added.
