@@ -95,9 +95,10 @@ Snapshots of the route
 The router cannot resume from a database, but it can write one after each
 pass (its ``snapshot`` debug output). The route stage now does so, into
 ``route_passes/drt_iterN.odb`` beside the stage's database. Tried on the
-partition's global routes with three threads and three passes, it wrote the
-database of pass 0 with the same 6,542 violations as the partition's own
-route.
+partition's global routes with three threads and three passes, it wrote a
+database after each pass (6,542, 867 and 585 violations, the same counts as
+the partition's own route), each 35 MB, and each read back with all 22,814
+signal nets wired.
 
 The TX window through the partition's view, tried again
 --------------------------------------------------------
