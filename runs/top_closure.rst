@@ -111,3 +111,35 @@ endpoints each), -1.3 and -3.9 ps at TT, for the same cause (the view
 carries the partition's tx_clk tree as separate arcs to the data pins and
 to ``tx_fclk``, so the derate falls on all of it). The ``tool:`` row stands,
 with these figures added.
+
+The swap stage on the top's global routes
+-----------------------------------------
+
+To learn how far swaps reach on the top before its route ends, the swap
+stage was run (three threads) on the top's global-route database with the
+global routes' estimates in place of the extraction. It changed 225 cells
+(204 and 19 in two setup passes, 2 for hold). core_clk setup at SS kept its
+worst slack, -81.3 ps, while its failing endpoints fell from 294 to 185 and
+their total from -5,297 to -2,936 ps; core_clk hold at FF went from -27.5 to
+-30.4 ps (59 endpoints). The SLVT share went from 8.3% to 8.4% of the top's
+cells. The trial database was not kept.
+
+The worst paths show why:
+
+- Setup: ``wr6_ready`` (500 ps of input delay from the registers' mean, the
+  specification's budget for the write ports) runs through its port buffer,
+  two hold buffers and four gates to the enable of landing buffer 6's clock
+  gate. Every cell after the port buffer is already SLVT, so no swap is
+  left. The two hold buffers (about 50 ps) sit on the net that the ready
+  input shares with the landing macros' read addresses.
+- Hold: ``wr2_ready`` to ``u_landing2.u_sram.u_high/raddr_in[0]``. At FF the
+  macro's read clock arrives at 326.4 ps, 67.7 ps after the registers' mean
+  (258.7 ps) from which the input's budget counts, and the macro needs
+  50 ps of hold, so the path lacks 30.4 ps; its cells are already SLVT, and
+  every one of them is also on a setup path of the same ready input.
+
+Both ends of the ready inputs' window are therefore set by where the
+landing macros' read clocks sit against the registers' mean, and by hold
+buffers placed on the shared part of the ready nets; swaps cannot close
+either, and a next top build has to move the read clocks and put the hold
+delay on the macro branches alone.
