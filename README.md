@@ -31,6 +31,14 @@ Its strip is 42 rows taller than the specification's 56% starting
 utilization gives (46.4% at the start); five attempts at 56% did not route
 (`runs/top_outline.rst`). The recorded top was routed with one pass of the
 detailed router, which leaves 29,739 violations, so its GDS is not clean.
+The top was built again on the rebuilt partition with the stage scripts of
+`a8d6942`: global routing with no overflow (core_clk -81.3 ps setup, -27.5
+ps hold on the global routes), and a detailed route that had left 30,155,
+6,944, 5,369 and 986 violations after its first four passes and had not
+ended when this was written (`runs/top_closure.rst`). The router cannot
+carry a routed database on, so repair after routing is now a stage of
+flavor swaps that keeps every wire (`flow/scripts/swap.tcl`), and the route
+stage writes a database after each pass.
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
 been made since, each for a failing check or test. Four immediate
@@ -84,10 +92,10 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_outline.rst` | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369 and 986 after passes 0 to 3, 44 to 60 minutes each with 12 threads, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
-| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps; flat: +4.8 / +2.3 ps | same; `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
+| TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains (24 of them through the partitions), 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 3.8 ps (SS) and 2.8 ps (FF); RX spread 51.3 ps (SS) and 26.2 ps (FF) | `make check-lanes` (flat) | met |
 | Flat timing, routed top with the routed partition | 0 | func SS setup -64.9 ps (22 endpoints), SS hold -145.2 ps, FF hold -73.2 ps (2,057); shift hold -46.1 ps (SS), -43.0 ps (FF) | `make check-flat-timing` | open |
@@ -132,7 +140,11 @@ Open (each failing check is a row of `signoff/pending`):
   wiring finds 1,457 shorts. The route stage now runs the router to its
   end. On the same global routes the later passes left 7,271, 5,575, 947,
   456 and 224 violations, 30 to 70 minutes each, and that run was not finished
-  (`runs/top_route_passes.rst`).
+  (`runs/top_route_passes.rst`). The top on the rebuilt partition left
+  30,155, 6,944, 5,369 and 986 after its first four passes, with twelve
+  threads no faster than ten, and its route had not ended when this was
+  written (`runs/top_closure.rst`). The route stage now writes a database
+  after each pass, so a route that a stop cuts short leaves its last pass.
 - Top utilization and die area: 46.4% at the start against the
   specification's 56% and 75,874 um2 against the 71,500 um2 goal, since the
   strip is 42 rows taller to route. At 56% the landing pairs back to back
@@ -147,18 +159,29 @@ Open (each failing check is a row of `signoff/pending`):
   no repair after routing. On its extraction, setup repair reached -8.4 ps,
   and hold repair, with the landing macros' inputs set aside in a first
   pass, reached its 10 ps margin on every register with 461 buffers
-  (`runs/top_eco.rst`). The repair stage's detailed route does not work as
-  it stands: run on the routed partition, it read the guides of every net
-  and routed the whole block again over its wires (626,918 violations at
-  90% of its first pass, `runs/link_port_rebuild.rst`). The router also
-  cannot resume a stopped route from its database, so a top route must run
-  to its end, over five hours, in one go.
+  (`runs/top_eco.rst`). The router does not carry a routed database on:
+  run on the routed partition after a repair, it routed the whole block
+  again over its wires with every guide kept (626,918 violations at 90% of
+  its first pass, `runs/link_port_rebuild.rst`), and with only the changed
+  nets' guides it left 609,817 markers at 90% and 1,379 broken nets
+  (`runs/top_closure.rst`). So repair after routing can change only a
+  cell's threshold-voltage flavor, which keeps outline, pins and wires: the
+  `swap` stage does that between the route and the final stage. On the
+  top's global routes it cut the failing setup endpoints from 294 to 185
+  but not the worst, -81.3 ps, whose cells are all SLVT already; the worst
+  setup and hold paths both run from the write ports' ready inputs, whose
+  window is set by where the landing macros' read clocks sit against the
+  registers' mean (67.7 ps late at FF). The router also cannot resume a
+  stopped route from its database, so a top route must run to its end,
+  over five hours, in one go.
 - The TX window at the top's pins, read through the partition's timing
   view, misses by 10.6 ps (setup) and 13.2 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
   partition's own run takes off as common path (+4.1 / +1.9 ps there,
   +4.8 / +2.3 ps in flat timing). It stands as a `tool:` row with those
-  checks in its place. A shorter tx_clk tree was not tried: closing the
+  checks in its place. Tried again with sign-off 1.6d and the rebuilt
+  partition's views, the view reads -8.5 and -12.3 ps, for the same cause.
+  A shorter tx_clk tree was not tried: closing the
   miss that way would take the whole domain's tree to about 100 ps.
 - core_clk skew across the levels, 188.3 ps against 100 ps: the registers
   behind eight of the top's clock gates arrive up to 140 ps after the
@@ -173,8 +196,12 @@ Open (each failing check is a row of `signoff/pending`):
   netlist of an earlier run. The later changes to the tree, route and
   repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
   committed files, which has not been run end to end for the top.
-- The top has still to be built on the rebuilt partition; the recorded top
-  holds the partition from before the rule 3 change.
+- The recorded top holds the partition from before the rule 3 change; the
+  top on the rebuilt partition reached global routing and was in its
+  detailed route when this was written.
+- `make signoff` from a clean checkout has not been run: the partition's
+  flow takes about two hours, the top's about seven with a route of five
+  or more, and the two sign-off runs more than two more.
 - The bench's reset sweep fails with seeds 15, 16 and 21: the offset
   controller ends a failed batch in the cycle that a link goes down, and
   that link's reset, reported a cycle later, fails the next batch too. A
