@@ -138,6 +138,15 @@ The worst paths show why:
   50 ps of hold, so the path lacks 30.4 ps; its cells are already SLVT, and
   every one of them is also on a setup path of the same ready input.
 
+On the same global routes (estimates, both corners), the registers' mean
+core_clk arrival is 466.8 ps at SS and 273.3 ps at FF, midway between early
+and late. The sixteen landing macros' read clocks, which the tree stage
+hangs on the leaf nearest the mean, arrive 2.1 to 49.2 ps after it at SS and
+-0.1 to 32.5 ps after it at FF (``u_landing2.u_sram.u_high`` the latest);
+their write clocks arrive 46.7 to 122.8 ps ahead of it at SS, the stage's
+target being 80 ps. The leaves were chosen on placement estimates at the
+tree stage, and global routing moved them later.
+
 Both ends of the ready inputs' window are therefore set by where the
 landing macros' read clocks sit against the registers' mean, and by hold
 buffers placed on the shared part of the ready nets; swaps cannot close
