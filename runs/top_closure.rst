@@ -152,3 +152,37 @@ landing macros' read clocks sit against the registers' mean, and by hold
 buffers placed on the shared part of the ready nets; swaps cannot close
 either, and a next top build has to move the read clocks and put the hold
 delay on the macro branches alone.
+
+Where the first pass's violations sit
+-------------------------------------
+
+The route's length is set by its first three passes, each over the whole
+die, and by the windows that still hold violations after them. The
+recorded top's first-pass report (``route.drc.rpt`` of the route stage on
+the global routes of ``e818d4d``, 29,739 markers, the latest report of a
+top route that was kept) was binned by position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (y, um; the die is 196.02 um tall)
+     - Markers
+   * - north edge, 176 to 196
+     - 13,868 (47%)
+   * - strip, 150 to 176
+     - 5,118
+   * - above the partitions' north edge, 130 to 150
+     - 10,740 (36%)
+   * - over the partitions, below 130
+     - 13
+
+By type: M2 end-of-line keep-out 6,402, M2 recheck 3,526, M4 end-of-line
+keep-out 2,098, M2 shorts 2,089, M3 recheck 2,065, M4 shorts 1,780, M4
+spacing 1,709. Within 5 um of the write ports' pin groups on the north edge
+sit 7,588 of the north band's markers (wr6 1,621, wr2 1,258, wr3 1,098),
+whose 160 pins each (128 data, 29 address, valid and ready) stand within
+18.6 um on M3 and M5, right above the landing pairs. A next top build has
+two causes to work on before its route: the write ports' pin groups, which
+the specification does not fix in width, spread over the span of their
+landing pair; and the band above the partitions' north edge, where the
+partitions' core-side pins meet the strip's logic.

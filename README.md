@@ -145,6 +145,10 @@ Open (each failing check is a row of `signoff/pending`):
   threads no faster than ten, and its route had not ended when this was
   written (`runs/top_closure.rst`). The route stage now writes a database
   after each pass, so a route that a stop cuts short leaves its last pass.
+  Of the recorded top's first-pass markers, 47% sit in the 20 um below the
+  north edge, most of them at the write ports' pin groups (160 pins each
+  within 18.6 um), and 36% in the 20 um above the partitions' north edge;
+  those are the causes for a next build to work on before its route.
 - Top utilization and die area: 46.4% at the start against the
   specification's 56% and 75,874 um2 against the 71,500 um2 goal, since the
   strip is 42 rows taller to route. At 56% the landing pairs back to back
