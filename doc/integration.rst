@@ -538,7 +538,8 @@ measures stands as a row of the sign-off's pending list.
    * - top detailed routing
      - 29,739 violations after the recorded top's one pass, and 224 after
        six passes of a later run on the same global routes, which was not
-       finished
+       finished; on the rebuilt partition 638 after five passes, not
+       finished (run record "Top closure on the rebuilt partition")
      - 0
    * - top DRC and LVS
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
@@ -566,8 +567,9 @@ measures stands as a row of the sign-off's pending list.
    * - RTL newer than the routed databases
      - the partition now launches an ABORT ahead of a held COUNTS or OFFSETS
        of its batch (rule 3 of the plan, commit ``b78926a``); the partition
-       has been built again with it but not yet signed off, and the top
-       still holds the earlier partition
+       has been built again with it and signed off, and the recorded top
+       still holds the earlier partition; the top on the rebuilt partition
+       has not finished its route
      - both levels routed and signed off from the current RTL
    * - bench reset sweep
      - ``+test=reset_sweep`` fails with seeds 15, 16 and 21: the offset
