@@ -52,9 +52,8 @@ The route stage ran the router with 12 threads on this global routing:
      - 1:58
 
 From the fourth pass on the router kept one to three cores busy. Pass 5
-stood at 522 violations at 90% when the session stopped, which ended the
-run; this router writes nothing until it ends, so none of its work was
-kept (the route stage now writes a database after each pass, below).
+stood at 522 violations at 90% when the run had to be stopped; this router
+writes nothing until it ends, so none of its work was kept (the route stage now writes a database after each pass, below).
 Twelve threads gave no gain over ten (``runs/top_route_passes.rst``, 49,
 68 and 46 minutes for the same passes on the earlier global routes): the
 router's windows near the landing pairs set the pace of each pass.
