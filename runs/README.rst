@@ -474,6 +474,51 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 after 2 rounds
      - not run
      - 63,001 cells; 96 ports buffered; die 387.072 x 196.560 um
+   * - the same top, detailed route with 12 threads
+     - a8d6942 scripts
+     - permuter
+     - detailed route, stopped in pass 5 (522 violations at 90%)
+     - not read
+     - not read
+     - 0
+     - 30,155 / 6,944 / 5,369 / 986 / 638 after passes 0 to 4
+     - not kept (``top_closure.rst``)
+   * - partition, router's incremental mode with only the changed nets' guides
+     - a8d6942 scripts
+     - link_port
+     - detailed route, first pass (three threads)
+     - not read
+     - 780 hold buffers (12 ps margin, functional mode)
+     - not run
+     - 609,817 at 90% of the pass; 1,379 broken nets after it
+     - not kept (``top_closure.rst``)
+   * - partition, swap stage with forced targets
+     - 92d2027 and the summary of the next commit
+     - link_port
+     - swap (routed database, extraction)
+     - core +39.6 to +128.5
+     - core +3.5 (unchanged)
+     - not run
+     - unchanged wiring
+     - 4,401 swaps; SLVT 6.8% to 12.9%; not kept (``top_closure.rst``)
+   * - top on the rebuilt partition, swap stage on the global routes
+     - e8a1ac7 scripts
+     - permuter
+     - swap (global-route estimates)
+     - core -81.3 (unchanged) / -5,297 to -2,936; failing 294 to 185
+     - core -27.5 to -30.4
+     - 0
+     - not run
+     - 225 swaps; SLVT 8.3% to 8.4%; not kept (``top_closure.rst``)
+   * - partition, route stage writing a database after each pass
+     - e8a1ac7 scripts
+     - link_port
+     - detailed route, three passes (three threads)
+     - not read
+     - not read
+     - 0
+     - 6,542 / 867 / 585, each pass's database read back wired
+     - not kept (``top_closure.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.
