@@ -484,7 +484,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 30,155 / 6,944 / 5,369 / 986 / 638 after passes 0 to 4
      - not kept (``top_closure.rst``)
    * - partition, router's incremental mode with only the changed nets' guides
-     - a8d6942 scripts
+     - a8d6942 repair script, guides of unchanged nets cleared
      - link_port
      - detailed route, first pass (three threads)
      - not read
@@ -493,7 +493,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 609,817 at 90% of the pass; 1,379 broken nets after it
      - not kept (``top_closure.rst``)
    * - partition, swap stage with forced targets
-     - 92d2027 and the summary of the next commit
+     - bf15855 swap script
      - link_port
      - swap (routed database, extraction)
      - core +39.6 to +128.5
@@ -502,7 +502,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - unchanged wiring
      - 4,401 swaps; SLVT 6.8% to 12.9%; not kept (``top_closure.rst``)
    * - top on the rebuilt partition, swap stage on the global routes
-     - e8a1ac7 scripts
+     - bf15855 swap script, estimates in place of the extraction
      - permuter
      - swap (global-route estimates)
      - core -81.3 (unchanged) / -5,297 to -2,936; failing 294 to 185
@@ -511,7 +511,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - 225 swaps; SLVT 8.3% to 8.4%; not kept (``top_closure.rst``)
    * - partition, route stage writing a database after each pass
-     - e8a1ac7 scripts
+     - e8a1ac7 route script, three passes
      - link_port
      - detailed route, three passes (three threads)
      - not read
