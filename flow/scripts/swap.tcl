@@ -100,6 +100,20 @@ proc output_slack {inst which} {
   return $worst
 }
 
+# one swap, by the timer so that it updates its graph; a swap that the timer
+# refuses is logged and left out
+set refused 0
+proc swap_to {inst to} {
+  global refused log
+  set from [[$inst getMaster] getName]
+  if {[catch {replace_cell [$inst getName] $to} done] || !$done} {
+    puts $log "refused [$inst getName] $from $to: $done"
+    incr refused
+    return 0
+  }
+  return 1
+}
+
 # instances on the data part of each path, in path order
 proc path_instances {end} {
   global block
@@ -181,11 +195,15 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
         set to [flavored $inst L]
       } elseif {$slvt_budget > 0} {
         set to [flavored $inst SL]
-        incr slvt_budget -1
       } else {
         continue
       }
-      replace_cell [$inst getName] $to
+      if {![swap_to $inst $to]} {
+        continue
+      }
+      if {[string match *_SL $to]} {
+        incr slvt_budget -1
+      }
       puts $log "setup $pass [$inst getName] $from [[$inst getMaster] getName]"
       incr swapped
     }
@@ -222,10 +240,12 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
         continue
       }
       set from [[$inst getMaster] getName]
+      if {![swap_to $inst [flavored $inst R]]} {
+        continue
+      }
       if {[string match *_SL $from]} {
         incr slvt_budget
       }
-      replace_cell [$inst getName] [flavored $inst R]
       puts $log "hold $pass [$inst getName] $from [[$inst getMaster] getName]"
       incr swapped
     }
@@ -237,7 +257,7 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
   }
 }
 close $log
-puts "swap: $total cells changed flavor"
+puts "swap: $total cells changed flavor, $refused swaps refused"
 summary after 1
 
 write_db $::env(FLOW_OUTPUT)
