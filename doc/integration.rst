@@ -538,7 +538,7 @@ measures stands as a row of the sign-off's pending list.
    * - top detailed routing
      - 29,739 violations after the recorded top's one pass, and 224 after
        six passes of a later run on the same global routes, which was not
-       finished; on the rebuilt partition 638 after five passes, not
+       finished; on the rebuilt partition 404 after six passes, not
        finished (run record "Top closure on the rebuilt partition")
      - 0
    * - top DRC and LVS

@@ -477,11 +477,11 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
    * - the same top, detailed route with 12 threads
      - a8d6942 scripts
      - permuter
-     - detailed route, stopped in pass 5 (522 violations at 90%)
+     - detailed route, stopped in pass 6 (394 violations at 40%)
      - not read
      - not read
      - 0
-     - 30,155 / 6,944 / 5,369 / 986 / 638 after passes 0 to 4
+     - 30,155 / 6,944 / 5,369 / 986 / 638 / 404 after passes 0 to 5
      - not kept (``top_closure.rst``)
    * - partition, router's incremental mode with only the changed nets' guides
      - a8d6942 repair script, guides of unchanged nets cleared

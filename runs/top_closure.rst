@@ -50,10 +50,14 @@ The route stage ran the router with 12 threads on this global routing:
      - 638
      - 53
      - 1:58
+   * - 5
+     - 404
+     - 49
+     - 1:20
 
-From the fourth pass on the router kept one to three cores busy. Pass 5
-stood at 522 violations at 90% when the run had to be stopped; this router
-writes nothing until it ends, so none of its work was kept (the route stage now writes a database after each pass, below).
+From the fourth pass on the router kept one to three cores busy. Pass 6
+was under way (394 violations at 40%) when the run had to be stopped; this
+router writes nothing until it ends, so none of its work was kept (the route stage now writes a database after each pass, below).
 Twelve threads gave no gain over ten (``runs/top_route_passes.rst``, 49,
 68 and 46 minutes for the same passes on the earlier global routes): the
 router's windows near the landing pairs set the pace of each pass.

@@ -34,7 +34,7 @@ detailed router, which leaves 29,739 violations, so its GDS is not clean.
 The top was built again on the rebuilt partition with the stage scripts of
 `a8d6942`: global routing with no overflow (core_clk -81.3 ps setup, -27.5
 ps hold on the global routes), and a detailed route that had left 30,155,
-6,944, 5,369, 986 and 638 violations after its first five passes and had not
+6,944, 5,369, 986, 638 and 404 violations after its first six passes and had not
 ended when this was written (`runs/top_closure.rst`). The router cannot
 carry a routed database on, so repair after routing is now a stage of
 flavor swaps that keeps every wire (`flow/scripts/swap.tcl`), and the route
@@ -92,7 +92,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986 and 638 after passes 0 to 4, 44 to 60 minutes each with 12 threads, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
@@ -141,7 +141,7 @@ Open (each failing check is a row of `signoff/pending`):
   end. On the same global routes the later passes left 7,271, 5,575, 947,
   456 and 224 violations, 30 to 70 minutes each, and that run was not finished
   (`runs/top_route_passes.rst`). The top on the rebuilt partition left
-  30,155, 6,944, 5,369, 986 and 638 after its first five passes, with twelve
+  30,155, 6,944, 5,369, 986, 638 and 404 after its first six passes, with twelve
   threads no faster than ten, and its route had not ended when this was
   written (`runs/top_closure.rst`). The route stage now writes a database
   after each pass, so a route that a stop cuts short leaves its last pass.
