@@ -225,6 +225,7 @@ proc level_after_tree {} {
   }
   hang_macro_clocks
   trim_late_gates
+  reorder_chains
 }
 
 # landing macros' clocks: the macros need 50 ps of hold, and the data from
@@ -286,6 +287,172 @@ proc hang_macro_clocks {} {
       $iterm disconnect
       $iterm connect $best
       puts [format "clock tree: %s/%s on %s at %.1f ps, target %.1f ps" [$inst getName] $pin [$best getName] $best_arrival $target]
+    }
+  }
+}
+
+# scan chains again, by clock leaf: placement stitched each chain in
+# serpentine order before the tree existed, so neighbours in a chain sat on
+# different leaves and gated branches, and of the 3,560 hold cells under the
+# north edge of the recorded top 2,555 fed a scan input. Each chain keeps its
+# registers and its last register, a few gates clear of any synchronizer;
+# the rest are taken a clock leaf at a time, nearest leaf next, nearest
+# register next within the leaf.
+proc scan_source {net} {
+  # back through buffers to the register or scan port that drives a net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list port $net]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list register $inst]
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      error "scan: [$net getName] is driven by $master, not a register or buffer"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc nearest {items x y} {
+  # index of the {item x y} entry nearest x y
+  set best -1
+  set index 0
+  foreach entry $items {
+    lassign $entry item ix iy
+    set away [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best < 0 || $away < $best_away} {
+      set best $index
+      set best_away $away
+    }
+    incr index
+  }
+  return $best
+}
+proc reorder_chains {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  foreach {clock chains} $scan_chains {
+    foreach chain $chains {
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      set order {}
+      lassign [scan_source [$out getNet]] kind item
+      while {$kind eq "register"} {
+        set order [linsert $order 0 $item]
+        if {[llength $order] > 100000} {
+          error "scan: chain $chain does not end at a port"
+        }
+        lassign [scan_source [[$item findITerm SI] getNet]] kind item
+      }
+      set in_net $item
+      set names {}
+      foreach bterm [$in_net getBTerms] {
+        lappend names [$bterm getName]
+      }
+      if {"scan_in\[$chain\]" ni $names} {
+        error "scan: chain $chain starts at [$in_net getName], not at scan_in\[$chain\]"
+      }
+      set last [lindex $order end]
+      set leaves [dict create]
+      set same_before 0
+      set previous ""
+      foreach inst $order {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf eq $previous} {
+          incr same_before
+        }
+        set previous $leaf
+        if {$inst ne $last} {
+          lassign [[$inst findITerm CLK] getAvgXY] ok x y
+          dict lappend leaves [$leaf getName] [list $inst $x $y]
+        }
+      }
+      # leaves by their centroids, from the scan input onwards
+      set groups {}
+      dict for {name members} $leaves {
+        set sx 0.0
+        set sy 0.0
+        foreach entry $members {
+          lassign $entry inst x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        lappend groups [list $members [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+      }
+      set bterm [lindex [$in_net getBTerms] 0]
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set ordered {}
+      while {[llength $groups]} {
+        set index [nearest $groups $x $y]
+        set members [lindex [lindex $groups $index] 0]
+        set groups [lreplace $groups $index $index]
+        while {[llength $members]} {
+          set pick [nearest $members $x $y]
+          lassign [lindex $members $pick] inst x y
+          set members [lreplace $members $pick $pick]
+          lappend ordered $inst
+        }
+      }
+      lappend ordered $last
+      if {[llength $ordered] != [llength $order]} {
+        error "scan: chain $chain lost registers in reordering"
+      }
+
+      # restitch; a buffer left driving nothing goes
+      set old {}
+      set net $in_net
+      foreach inst $ordered {
+        set si [$inst findITerm SI]
+        set was [$si getNet]
+        if {$was ne $net} {
+          lappend old [$was getName]
+          $si disconnect
+          $si connect $net
+        }
+        set net [[$inst findITerm QN] getNet]
+      }
+      set removed 0
+      set old [lsort -unique $old]
+      while {[llength $old]} {
+        set net [$block findNet [lindex $old 0]]
+        set old [lrange $old 1 end]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads || [llength [$net getBTerms]]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match {[BH][UB]*} [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set inst [$driver getInst]
+        lappend old [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      set same_after 0
+      set previous ""
+      foreach inst $ordered {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf eq $previous} {
+          incr same_after
+        }
+        set previous $leaf
+      }
+      puts [format "scan chain %s: %d registers on %d leaves, hops within a leaf %d before, %d after, %d buffers removed" \
+        $chain [llength $ordered] [dict size $leaves] $same_before $same_after $removed]
     }
   }
 }

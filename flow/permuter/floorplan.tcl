@@ -162,7 +162,7 @@ for {set port 0} {$port < $partitions} {incr port} {
   # over a pair flush with the north edge only M5 reaches the pins
   set layers [expr {$landing_row eq "north" ? "M5" : "M5 M3"}]
   lappend groups [list $names [expr {$port * ($partition_width + $channel) + 0.75 * $partition_width}] \
-    [expr {2 * $macro_width + 2.0}] $layers]
+    [expr {max(2 * $macro_width + 2.0, $write_pin_span)}] $layers]
 }
 set routing_list [bus route_*]
 if {$routing_list_pins eq "west"} {
@@ -181,7 +181,7 @@ foreach group [lsort -real -index 1 $groups] {
     set layers {M5 M3}
   }
   set span [expr {max($pin_pitch * [llength $names], $span eq "" ? 0.0 : $span)}]
-  set from [expr {max($edge, $centre - $span / 2)}]
+  set from [expr {max($edge, min($centre - $span / 2, $width - 1.0 - $span))}]
   set to [expr {$from + $span}]
   if {$to > $width - 1.0} {
     error "pins: the north edge is full at [lindex $names 0]"

@@ -24,8 +24,17 @@ set cell_padding 0
 set landing_row middle
 set routing_list_pins centre
 
-# placement headroom over the densest feasible spread
-set density_margin 0.10
+# each write port's 160 pins: over the pair's own 18.6 um, the first pass of
+# detailed routing left 7,588 markers within 5 um of the eight groups, most of
+# them M2 end-of-line and short markers among the output registers and hold
+# cells that crowd under the pins (runs/top_closure.rst); 30 um takes the
+# groups over most of the edge that lies free between them
+set write_pin_span 30.0
+
+# placement headroom over the densest feasible spread: at 0.10 the global
+# routes of the top on the rebuilt partition read core_clk setup -82.6 ps
+# (160 endpoints); at 0.04, with all else the same, -32.6 ps (40)
+set density_margin 0.04
 
 # timing-driven global placement rebuffers every net at each checkpoint, which
 # took over five minutes a tenth of the nets here; repair_design follows anyway
@@ -93,8 +102,12 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       # On the routed top the landing macros' address pins lead the hold
       # misses, and a buffer there breaks setup, so repair stopped after four
       # buffers with 1,062 endpoints left. The registers are repaired first,
-      # with the macro pins set aside, and the macro pins after.
-      if {$::env(FLOW_STAGE) eq "eco"} {
+      # with the macro pins set aside, and the macro pins after. At the tree
+      # stage the same order keeps the macros' delay off the nets that they
+      # share with registers: the worst setup path of the recorded top ran
+      # from a write port's ready input through two hold cells that served
+      # its read address, on the way to a clock gate's enable.
+      if {$::env(FLOW_STAGE) in {cts eco}} {
         set macro_pins {}
         foreach pin [get_pins -of_objects [get_cells -hierarchical *u_sram.u_*] -filter "direction == input"] {
           if {![string match *clk [get_full_name $pin]]} {
