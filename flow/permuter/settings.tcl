@@ -106,8 +106,12 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       # stage the same order keeps the macros' delay off the nets that they
       # share with registers: the worst setup path of the recorded top ran
       # from a write port's ready input through two hold cells that served
-      # its read address, on the way to a clock gate's enable.
-      if {$::env(FLOW_STAGE) in {cts eco}} {
+      # its read address, on the way to a clock gate's enable. The shift
+      # stage follows the same order: on the build of a9085bd it put a hold
+      # cell on the shared net of each of the eight ready inputs, in front
+      # of the clock gates' enables, and the worst setup path at global
+      # routing ran through one of them.
+      if {$::env(FLOW_STAGE) in {cts hold_shift eco}} {
         set macro_pins {}
         foreach pin [get_pins -of_objects [get_cells -hierarchical *u_sram.u_*] -filter "direction == input"] {
           if {![string match *clk [get_full_name $pin]]} {
