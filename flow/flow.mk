@@ -10,7 +10,7 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts hold global_route route eco swap fill final abstract checks image
+flow_stages := cts hold global_route route route_snapshot eco swap fill final abstract checks image
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
