@@ -180,8 +180,10 @@ $(permuter_build)/global_route.odb: $(permuter_build)/hold_shift.odb $(permuter_
 	$(permuter_tree_env) flow/stage.sh permuter global_route flow/scripts/global_route.tcl $<
 	$(call flow_overflow,permuter)
 
+# a route that a stop cut short goes on from the database of its last pass:
+# make build/flow/permuter/route.odb PERMUTER_ROUTE_FROM=build/flow/permuter/route_passes/drt_iterN.odb
 $(permuter_build)/route.odb: $(permuter_build)/global_route.odb $(permuter_build)/route.inputs
-	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $<
+	$(permuter_tree_env) flow/stage.sh permuter route flow/scripts/route.tcl $(or $(PERMUTER_ROUTE_FROM),$<)
 
 # the M8 and M9 mesh of the grid stage, laid again on the routed database; a
 # database routed on the same grid comes out unchanged
