@@ -107,8 +107,9 @@ database was not kept; the partition's sign-off stands on its own route.
 Snapshots of the route
 ----------------------
 
-The router cannot resume from a database, but it can write one after each
-pass (its ``snapshot`` debug output). The route stage now does so, into
+The router writes a database after each pass (its ``snapshot`` debug
+output); how a route goes on from one is in "Routing on from a pass's
+database" below. The route stage now does so, into
 ``route_passes/drt_iterN.odb`` beside the stage's database. Tried on the
 partition's global routes with three threads and three passes, it wrote a
 database after each pass (6,542, 867 and 585 violations, the same counts as
@@ -201,3 +202,117 @@ two causes to work on before its route: the write ports' pin groups, which
 the specification does not fix in width, spread over the span of their
 landing pair; and the band above the partitions' north edge, where the
 partitions' core-side pins meet the strip's logic.
+
+A build against the first pass's causes
+---------------------------------------
+
+The top was built again from its floorplan on the rebuilt partition's
+views, stage by stage in folders of their own, with three changes aimed at
+the first pass's markers and one at the ready inputs (the stage scripts of
+``a9085bd``):
+
+- each write port's 160 pins spread over 30 um of the north edge instead of
+  18.6 um (``write_pin_span``);
+- the scan chains stitched again by clock leaf once the tree is built
+  (``reorder_chains`` in ``flow/permuter/cts.tcl``): each chain keeps its
+  registers and its last register, and takes the rest a leaf at a time,
+  nearest leaf next. Placement had stitched them in serpentine order before
+  the tree, and on the earlier build's tree database 5,893 hold cells and
+  buffers fed scan inputs alone. The chains of the new build keep their lengths (4,686,
+  4,686, 4,684 and 149 registers), and of the 14,201 pairs of consecutive
+  registers, those on one leaf rose from 2,479 to 12,547. ``scripts/scan_chains.py`` traced all
+  28 chains end to end on the restitched trial database, with no fault;
+- at the tree stage, hold repair mends the registers first with the landing
+  macros' inputs set aside, and the macros' inputs after;
+- the placement margin over the densest feasible spread went from 0.10 to
+  0.04 (target density 0.536 to 0.476).
+
+.. list-table:: The top at global routing (slow-corner setup, fast-corner hold, both corners loaded)
+   :header-rows: 1
+
+   * - Build
+     - Cells after the tree
+     - Cells at global routing
+     - core_clk setup, ps (endpoints)
+     - core_clk hold, ps (endpoints)
+     - Overflow
+   * - scripts of ``a8d6942`` (the earlier build above)
+     - 60,921
+     - 63,003
+     - -81.3 (294)
+     - -27.5 (52)
+     - 0
+   * - the first three changes, margin 0.10
+     - 55,849
+     - 58,118
+     - -82.6 (160)
+     - -38.1 (99)
+     - 0
+   * - all four (``a9085bd``)
+     - 55,596
+     - 58,681
+     - -32.6 (40)
+     - -38.2 (81)
+     - 0
+
+Cell utilization by 4 um band of the die's height moved little: 0.47 to
+0.51 in the 16 um under the north edge (0.51 to 0.57 before), 0.52 to 0.57
+over the 16 um above the partitions, where the top's registers that face
+the partitions sit (5,000 of them), and 0.25 to 0.28 in the strip between,
+which the landing pairs share. The route stage (12 threads) on the
+``a9085bd`` build left 29,429 violations after the first pass (37 minutes;
+30,155 before), 7,238 after the second (56 minutes) and 5,461 after the
+third (39 minutes): the same course as before, so the first pass's count
+does not follow the scan hold cells or the pin groups' width. Its route
+had not ended when this was written.
+
+The worst setup path at global routing still runs from a ready input to a
+landing buffer's clock-gate enable (``wr2_ready``, -32.6 ps), through a
+hold cell that the shift-mode stage put on the ready input's net: in shift
+mode the same gates carry the ready input to the landing macros' read
+addresses, which need 50 ps of hold. Repairing the macros' inputs after the
+registers in the shift stage too (``d9a31d9``) did not move it on a trial
+from the same tree database (-36.4 ps, 41 endpoints), since the delay that
+the macros need sits ahead of the gates that the two paths share.
+
+Routing on from a pass's database
+---------------------------------
+
+Reading the router's source (``FlexDR::main``): when nets arrive with
+wires, its first three passes run in the incremental mode, which routes
+only nets without wires; from the fourth pass on it repairs violations as
+usual. So a route can go on from the database of an earlier pass, at the
+cost of those three passes.
+
+On the partition, from the database after its second pass (867 violations,
+``route_passes/drt_iter1.odb`` of the snapshot trial), the router with three
+threads gave 768, 768 and 768 violations in its three incremental passes
+(12, 12 and 9 minutes) and 27 after the fourth (the partition's own route:
+24 after its fourth pass, 0 after its fifth).
+
+The router also has a stepped mode (``detailed_route -single_step_dr``, then
+one ``drt::step_dr`` call a pass with the pass's parameters, then
+``drt::step_end``). From the same database, one incremental pass (11
+minutes, 768 violations) and the router's schedule from its fourth pass on
+gave 36 violations after 12 minutes and 0 after one more minute: the route
+ended clean after 24 minutes instead of the three incremental passes' 33
+before the first repair. The router's standalone check (``drt::check_drc``)
+over the west third of the partition read 70 markers on that database and
+71 on the signed-off partition's own route, for which the router also
+reported 0; the deck's DRC passes the latter in the partition's sign-off,
+so that check counts rules that neither the router nor the deck holds
+against this layout.
+
+The route stage now routes on from such a database when it is given one
+(``make build/flow/permuter/route.odb
+PERMUTER_ROUTE_FROM=build/flow/permuter/route_passes/drt_iterN.odb``): it
+runs the stepped mode, one incremental pass and then the router's own
+schedule from pass N + 1, and writes its database at the end (the stepped
+mode writes none between passes). Run so on the partition from the same
+database (three threads, the stage scripts of this change), the stage
+reported 768 violations after the incremental pass, 36 after pass 3 and 0
+after pass 4, and ended with fill and reports in 30 minutes; its route
+report is empty, and on the global-route estimates core_clk reads +51.5 ps
+setup (SS) and +5.4 ps hold (FF). A route that a stop cuts short thus
+loses only the pass under way and the one incremental pass that starts the
+next run.
