@@ -519,6 +519,69 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 6,542 / 867 / 585, each pass's database read back wired
      - not kept (``top_closure.rst``)
+   * - top on the rebuilt partition, write-port pins over 30 um, scan chains restitched by clock leaf, macro inputs' hold after the registers', placement margin 0.10
+     - a9085bd scripts with ``density_margin 0.10``
+     - permuter
+     - global route (folder /var/cache/edp/trackL, not routed)
+     - core -82.5 / -1,290.6 (tree stage), -82.6 / -2,057.0 (global route)
+     - core -51.9 (tree stage), -38.1 (global route)
+     - 0 after 2 rounds
+     - not run
+     - 55,849 cells after the tree, 58,118 at global route
+   * - the same with placement margin 0.04
+     - a9085bd scripts
+     - permuter
+     - global route (folder /var/cache/edp/trackM)
+     - core -64.9 / -209.7 (tree stage), -32.6 / -582.0, 40 endpoints (global route)
+     - core -53.5 (tree stage), -38.2, 81 endpoints (global route)
+     - 0 after 2 rounds
+     - not run
+     - 55,596 cells after the tree, 58,681 at global route
+   * - the same top, detailed route with 12 threads
+     - a9085bd scripts
+     - permuter
+     - detailed route, running when this was written
+     - not read
+     - not read
+     - 0
+     - 29,429 / 7,238 / 5,461 / 1,309 after passes 0 to 3 (37, 56, 39 and 51 minutes)
+     - each pass's database kept in the run's folder (``top_closure.rst``)
+   * - the same tree database, shift stage repairing the macros' inputs after the registers'
+     - d9a31d9 scripts, from the tree stage of a9085bd
+     - permuter
+     - global route (folder /var/cache/edp/trackN, not routed)
+     - core -36.4 / -560.6, 41 endpoints
+     - core -40.6, 87 endpoints
+     - 0 after 2 rounds
+     - not run
+     - 58,679 cells
+   * - the top's pass-3 database taken as routed, then grid mesh, swap, final and GDS
+     - 7bb9970 route_snapshot script; swap stage of dd0b639, and again with the hook of 3f15810
+     - permuter
+     - final and GDS (folder /var/cache/edp/trackM/snap), 1,309 router violations left
+     - core -58.2 / 49 endpoints before swaps, -37.3 / -130.0, 15 endpoints after (extracted)
+     - core -35.2 before swaps, -30.7 / -1,235.4, 89 endpoints after (extracted)
+     - 0
+     - 1,309 (router, pass 3); antennas 0; deck not run
+     - 58,681 cells, SLVT 8.5%; 163 swaps; core_clk 398.9 to 507.3 ps at SS, skew 108.5 ps (``make check-clocks`` on it)
+   * - partition, router on from the database of pass 1 in its usual mode
+     - a trial script of plain ``detailed_route``, three threads
+     - link_port
+     - detailed route, passes 0 to 3
+     - not read
+     - not read
+     - 0
+     - 768 / 768 / 768 (incremental passes, 12, 12 and 9 minutes) / 27
+     - not kept (``top_closure.rst``)
+   * - partition, route stage on from the database of pass 1 in the stepped mode
+     - b2bf805 route script, three threads
+     - link_port
+     - route stage with fill and reports
+     - core +51.5 (global-route estimates)
+     - core +5.4
+     - 0
+     - 768 (incremental pass) / 36 / 0 after passes 3 and 4; 30 minutes for the stage
+     - not kept (``top_closure.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -309,10 +309,45 @@ PERMUTER_ROUTE_FROM=build/flow/permuter/route_passes/drt_iterN.odb``): it
 runs the stepped mode, one incremental pass and then the router's own
 schedule from pass N + 1, and writes its database at the end (the stepped
 mode writes none between passes). Run so on the partition from the same
-database (three threads, the stage scripts of this change), the stage
+database (three threads, the route script of ``b2bf805``), the stage
 reported 768 violations after the incremental pass, 36 after pass 3 and 0
 after pass 4, and ended with fill and reports in 30 minutes; its route
 report is empty, and on the global-route estimates core_clk reads +51.5 ps
 setup (SS) and +5.4 ps hold (FF). A route that a stop cuts short thus
 loses only the pass under way and the one incremental pass that starts the
 next run.
+
+The top after three passes, taken as routed
+-------------------------------------------
+
+To read the routed top's timing and clocks before its route ends, the
+database that the route wrote after its fourth pass (pass 3, 1,309
+violations) was taken through the stages after the route, in a folder of
+its own: ``route_snapshot`` (antennas and fill; the antenna check found 0
+net and 0 pin violations), the grid mesh, ``swap``, ``final`` and the GDS.
+Its wiring is not clean, so these are the figures of a route 1,309
+violations short of the end, not of a sign-off database.
+
+- Extracted, before swaps, core_clk setup read -58.2 ps (49 endpoints) at
+  SS and hold -35.2 ps (96) at FF. The swap stage changed 163 cells and
+  left setup at -37.3 ps (15 endpoints) and hold at -30.7 ps (89). Its
+  summary lines had first read -117.0 and -119.6 ps: the link outputs'
+  window, which reads that short only with both corners in one session;
+  the top's swap hook now leaves the window out, as repair does
+  (``3f15810``), and gave the same 163 swaps.
+- The worst setup path runs from a partition's output, through five SLVT
+  gates and two wire buffers, to the enable of a send stage's clock gate
+  (``g_stage[7].u_control.u_store.u_gate.u_icg``), whose clock pin sits
+  ahead of its own branch (287 ps at SS against the registers' mean); every
+  cell on it is SLVT already.
+- The hold misses are the write ports' ready inputs at the landing macros'
+  read addresses (``wr2_ready``, ``wr3_ready``, ``wr6_ready``; -30.0 ps at
+  ``u_landing2.u_sram.u_high/raddr_in[3]``). The same path has +29.6 ps of
+  setup at SS, so the ready input's window at the macros is about as wide
+  as the path's spread between the corners, and moving the read clocks
+  would trade one miss for the other.
+- ``make check-clocks`` on this database (flat, extracted, SS): core_clk
+  reaches its 25,490 sinks of both levels at 398.9 to 507.3 ps, within the
+  595 ps cap, with a skew of 108.5 ps against the 100 ps limit (188.3 ps on
+  the recorded top). The earliest are the partitions' registers, the latest
+  an ingress entry of the packer (``u_packer.g_ingress[1]``).
