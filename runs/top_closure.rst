@@ -338,8 +338,8 @@ violations short of the end, not of a sign-off database.
 - The worst setup path runs from a partition's output, through five SLVT
   gates and two wire buffers, to the enable of a send stage's clock gate
   (``g_stage[7].u_control.u_store.u_gate.u_icg``), whose clock pin sits
-  ahead of its own branch (287 ps at SS against the registers' mean); every
-  cell on it is SLVT already.
+  ahead of its own branch (at 288 ps at SS); every cell on it is SLVT
+  already.
 - The hold misses are the write ports' ready inputs at the landing macros'
   read addresses (``wr2_ready``, ``wr3_ready``, ``wr6_ready``; -30.0 ps at
   ``u_landing2.u_sram.u_high/raddr_in[3]``). The same path has +29.6 ps of

@@ -10,13 +10,15 @@ and registers are in [doc/interface.rst](doc/interface.rst), the review of
 the plan is [doc/design_review.rst](doc/design_review.rst), and the notes for
 placing the block are in [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/permuter_route.png" width="520" alt="routed top level">
+<img src="doc/images/permuter_pass3.png" width="520" alt="top level after three route passes">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The routed top (eight partitions along the south edge, the landing-buffer
-pairs in the strip above each partition's receive half, M1 to M4 shown; red
-marks the router's remaining violations) and the placed partition
-(send-buffer macros on its west edge, link pins on its south edge).
+The top after the first four passes of its detailed route on the rebuilt
+partition (eight partitions along the south edge, the landing-buffer pairs
+in the strip above each partition's receive half, M1 to M4 shown, 1,309
+router violations left; drawn by `flow/scripts/image.tcl` from the final
+stage of that pass's database) and the placed partition (send-buffer macros
+on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
 `link_port`, rebuilt with the rule 3 change (`runs/link_port_rebuild.rst`),
@@ -32,13 +34,19 @@ utilization gives (46.4% at the start); five attempts at 56% did not route
 (`runs/top_outline.rst`). The recorded top was routed with one pass of the
 detailed router, which leaves 29,739 violations, so its GDS is not clean.
 The top was built again on the rebuilt partition with the stage scripts of
-`a8d6942`: global routing with no overflow (core_clk -81.3 ps setup, -27.5
-ps hold on the global routes), and a detailed route that had left 30,155,
-6,944, 5,369, 986, 638 and 404 violations after its first six passes and had not
-ended when this was written (`runs/top_closure.rst`). The router cannot
-carry a routed database on, so repair after routing is now a stage of
-flavor swaps that keeps every wire (`flow/scripts/swap.tcl`), and the route
-stage writes a database after each pass.
+`a9085bd` (write-port pins spread, scan chains restitched by clock leaf
+after the tree, 4,322 fewer cells at global routing): global routing with no overflow
+(core_clk -32.6 ps setup, -38.2 ps hold on the global routes), and a
+detailed route with 12 threads that had left 29,429, 7,238, 5,461 and 1,309
+violations after its first four passes and was still running when this was
+written. The route stage writes a database after each pass and, given one,
+routes on from it in the router's stepped mode (on the partition from its
+second pass: 768, 36 and 0 violations in 30 minutes), so a route that a stop
+cuts short loses only the pass under way. The database after pass 3, taken
+through the stages after the route, reads core_clk setup -37.3 ps and hold
+-30.7 ps extracted after flavor swaps, and a core_clk skew of 108.5 ps
+across the levels (`runs/top_closure.rst`). Repair after routing is a stage
+of flavor swaps that keeps every wire (`flow/scripts/swap.tcl`).
 
 **RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
 been made since, each for a failing check or test. Four immediate
@@ -90,10 +98,10 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Partition IR drop per rail | at most 1% | VDD 0.52%, VSS 0.47% | `signoff run` link_port, ir | met |
 | Top starting utilization | 56% | 46.4% on the recorded top, whose strip is 42 rows taller than 56% gives; 55.1% after routing. Five attempts at 56% did not route: with the landing pairs back to back, global routing stays congested at port 4's pair (padding, pairs at the north edge, routing-list pins in the west); stacked pairs turned on their side clear global routing but put the macros' pins out of the router's reach | top floorplan, `make check-utilization`; `runs/top_outline.rst` | open |
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
-| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps | `make check-clocks` (flat, extracted) | insertion met, skew open |
+| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps (recorded top); 398.9 to 507.3 ps over 25,490 sinks, skew 108.5 ps on the database after route pass 3 of the `a9085bd` build | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; the router cannot resume a stopped route from its database | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
-| Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) | `signoff run` permuter, slack | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461 and 1,309 after passes 0 to 3 (37 to 56 minutes each), run going on; a stopped route now goes on from the database of its last pass | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
+| Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) on the recorded top; -37.3 ps (15) / -30.7 ps (89) in the flow's extraction of the database after route pass 3 of the `a9085bd` build, after 163 flavor swaps | `signoff run` permuter, slack; swap stage | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains (24 of them through the partitions), 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
@@ -143,12 +151,18 @@ Open (each failing check is a row of `signoff/pending`):
   (`runs/top_route_passes.rst`). The top on the rebuilt partition left
   30,155, 6,944, 5,369, 986, 638 and 404 after its first six passes, with twelve
   threads no faster than ten, and its route had not ended when this was
-  written (`runs/top_closure.rst`). The route stage now writes a database
-  after each pass, so a route that a stop cuts short leaves its last pass.
-  Of the recorded top's first-pass markers, 47% sit in the 20 um below the
-  north edge, most of them at the write ports' pin groups (160 pins each
-  within 18.6 um), and 36% in the 20 um above the partitions' north edge;
-  those are the causes for a next build to work on before its route.
+  written (`runs/top_closure.rst`). Of the recorded top's first-pass
+  markers, 47% sit in the 20 um below the north edge, most of them at the
+  write ports' pin groups (160 pins each within 18.6 um), and 36% in the
+  20 um above the partitions' north edge. A build with those groups over
+  30 um and 5,893 fewer hold cells (scan chains restitched by clock leaf)
+  left 29,429 after its first pass and 1,309 after its fourth, the same
+  course, so the pass count does not follow those causes; its route was
+  still running when this was written. The route stage writes a database
+  after each pass and routes on from one in the router's stepped mode, so
+  a route that a stop cuts short loses only the pass under way and one
+  incremental pass; a full top route still takes more than one session's
+  working time.
 - Top utilization and die area: 46.4% at the start against the
   specification's 56% and 75,874 um2 against the 71,500 um2 goal, since the
   strip is 42 rows taller to route. At 56% the landing pairs back to back
@@ -175,9 +189,13 @@ Open (each failing check is a row of `signoff/pending`):
   but not the worst, -81.3 ps, whose cells are all SLVT already; the worst
   setup and hold paths both run from the write ports' ready inputs, whose
   window is set by where the landing macros' read clocks sit against the
-  registers' mean (67.7 ps late at FF). The router also cannot resume a
-  stopped route from its database, so a top route must run to its end,
-  over five hours, in one go.
+  registers' mean (67.7 ps late at FF). On the database after route pass 3
+  of the `a9085bd` build, extracted, the swaps (163) took core_clk setup
+  from -58.2 to -37.3 ps and hold from -35.2 to -30.7 ps; the worst setup
+  path now ends at a send stage's clock-gate enable behind a partition's
+  output, all SLVT, and the hold misses are the ready inputs at the landing
+  macros' read addresses, whose paths have +29.6 ps of setup at SS, so the
+  read clocks cannot move either way by enough.
 - The TX window at the top's pins, read through the partition's timing
   view, misses by 10.6 ps (setup) and 13.2 ps (hold) at SS, because the
   top's 5% derate falls on the partition's whole tx_clk tree, which the
@@ -187,22 +205,25 @@ Open (each failing check is a row of `signoff/pending`):
   partition's views, the view reads -8.5 and -12.3 ps, for the same cause.
   A shorter tx_clk tree was not tried: closing the
   miss that way would take the whole domain's tree to about 100 ps.
-- core_clk skew across the levels, 188.3 ps against 100 ps: the registers
+- core_clk skew across the levels, 188.3 ps against 100 ps on the recorded
+  top, 108.5 ps on the database after route pass 3 of the `a9085bd` build
+  (partitions' registers earliest at 398.9 ps, a packer ingress entry
+  latest at 507.3 ps). On the recorded top the registers
   behind eight of the top's clock gates arrive up to 140 ps after the
   partitions', behind balance cells that overshot. The tree stage now takes
   cells off such chains, which brought the latest top register from 518.6
-  to 470.9 ps at the tree stage (`runs/top_gate_trim.rst`); no top has been
-  routed with it.
+  to 470.9 ps at the tree stage (`runs/top_gate_trim.rst`); the `a9085bd`
+  build, the first routed with it, reads the 108.5 ps above.
   Clock slew over 60 ps on 10 of the top's register clock pins, and data
   slew over 0.32 ns on 47 pins, with no repair after routing.
 - The recorded top was built stage by stage with the scripts of `e818d4d`
   in a folder of its own, from the grid stage on, on the floorplan and
-  netlist of an earlier run. The later changes to the tree, route and
-  repair stages have not produced a routed top; `make all` rebuilds the whole chain from the
-  committed files, which has not been run end to end for the top.
-- The recorded top holds the partition from before the rule 3 change; the
-  top on the rebuilt partition reached global routing and was in its
-  detailed route when this was written.
+  netlist of an earlier run. The top on the rebuilt partition with the
+  scripts of `a9085bd` was built the same way from its floorplan on, and
+  its route had not ended when this was written; `make all` rebuilds the
+  whole chain from the committed files, which has not been run end to end
+  for the top.
+- The recorded top holds the partition from before the rule 3 change.
 - `make signoff` from a clean checkout has not been run: the partition's
   flow takes about two hours, the top's about seven with a route of five
   or more, and the two sign-off runs more than two more.
