@@ -351,3 +351,19 @@ violations short of the end, not of a sign-off database.
   595 ps cap, with a skew of 108.5 ps against the 100 ps limit (188.3 ps on
   the recorded top). The earliest are the partitions' registers, the latest
   an ingress entry of the packer (``u_packer.g_ingress[1]``).
+- ``make check-flat-timing`` on this database with the signed-off
+  partition (both netlists and extractions): func core_clk setup -27.6 ps
+  (16 endpoints) at SS; hold -38.5 ps (569) at SS and -34.0 ps (616) at
+  FF; shift-mode hold -75.1 ps (98) at SS and -39.2 ps (952) at FF. Of the
+  616 hold misses at FF, 546 run from a partition's register to the top:
+  the landing macros' write data (230) and the frame address registers
+  beside them. The worst, ``u_port4/u_recv_fifo.rd_data[88]`` to
+  ``u_landing4.u_sram.u_low/wdata_in[60]``, reads -34.0 ps flat and +36.2 ps
+  in the top's own timing, where the partition is its fast timing view: the
+  view's arc from ``core_clk`` to ``recv_data[60]`` is 161 to 189 ps (the
+  table at the pin's load), while the flat path takes 131 ps from the
+  partition's clock pin to its output pin. The view holds one delay table a
+  arc, so the top's hold checks and hold repair see the partition's outputs
+  up to about 60 ps later than they are. Hold at the top must be judged
+  and repaired against flat timing (or the view's arcs derated early by
+  what this comparison gives); the top's own run cannot see it.

@@ -81,7 +81,7 @@ check-flat-timing: checks-export
 	@failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(call checks_sta,flat_timing,$$mode,$$corner) || failed=1; \
+	    $(call checks_sta,flat_timing,$${mode},$${corner}) || failed=1; \
 	  done; \
 	done; \
 	test $$failed -eq 0
