@@ -261,10 +261,13 @@ over the 16 um above the partitions, where the top's registers that face
 the partitions sit (5,000 of them), and 0.25 to 0.28 in the strip between,
 which the landing pairs share. The route stage (12 threads) on the
 ``a9085bd`` build left 29,429 violations after the first pass (37 minutes;
-30,155 before), 7,238 after the second (56 minutes) and 5,461 after the
-third (39 minutes): the same course as before, so the first pass's count
-does not follow the scan hold cells or the pin groups' width. Its route
-had not ended when this was written.
+30,155 before), 7,238 after the second (56 minutes), 5,461 after the
+third (39 minutes), 1,309 after the fourth (51 minutes), 838 after the
+fifth (43 minutes) and 664 after the sixth (44 minutes): a course no
+faster than before (986, 638 and 404 after the earlier build's fourth to
+sixth passes), so the first pass's count does not follow the scan hold
+cells or the pin groups' width. Its route had not ended when this was
+written; each pass's database is kept in the run's folder.
 
 The worst setup path at global routing still runs from a ready input to a
 landing buffer's clock-gate enable (``wr2_ready``, -32.6 ps), through a
@@ -367,3 +370,47 @@ violations short of the end, not of a sign-off database.
   up to about 60 ps later than they are. Hold at the top must be judged
   and repaired against flat timing (or the view's arcs derated early by
   what this comparison gives); the top's own run cannot see it.
+
+Changes tried for the next build, to global routing
+----------------------------------------------------
+
+Three changes answering the pass-3 database's figures were tried from the
+floorplan of the same netlist and partition views, each to global routing
+(four to six threads, beside the route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from ``a9085bd``
+     - Tree stage
+     - Global routing, core_clk setup / hold (view-based)
+   * - P
+     - partitions aimed 30 ps after the top's estimated mean
+       (``partition_clock_offset``); write clocks hung 130 ps ahead of the
+       mean instead of 80; hold repair with the partitions' view arcs
+       derated early to 0.7 (``view_hold_derate``)
+     - partitions at 437.2 to 450.3 ps against the top's 416.7; 817 hold
+       cells
+     - -69.6 ps (56) / -34.8 ps (65), 60,181 cells
+   * - Q
+     - as P, with the write clocks hung only on nets of the tree builder's
+       own buffers that clock no clock gate
+     - 4,357 endpoints failing hold before repair, which stopped after 29
+       cells (stopped at the shift stage)
+     - not reached
+   * - R
+     - the hold derate alone
+     - see below
+     - see below
+
+In P the worst setup path was again a ready input into a landing buffer's
+clock-gate enable, 37 ps worse than in ``a9085bd``: one write clock had
+been hung on that gate's balance chain, whose clock pin then read 159 ps of
+slew. In Q the write clocks, kept off the balance chains, could only find
+nets 130 ps ahead high in the tree, and their long wires to the macros
+moved whole subtrees. A write clock well ahead of the registers needs a tap
+buffer of its own at the upper net; that was not built. The partitions'
+offset trades the skew across the levels against the partitions' outputs
+into the top's clock-gate enables, the worst setup path of the pass-3
+database; it stays in the scripts at 0 ps.

@@ -37,8 +37,8 @@ The top was built again on the rebuilt partition with the stage scripts of
 `a9085bd` (write-port pins spread, scan chains restitched by clock leaf
 after the tree, 4,322 fewer cells at global routing): global routing with no overflow
 (core_clk -32.6 ps setup, -38.2 ps hold on the global routes), and a
-detailed route with 12 threads that had left 29,429, 7,238, 5,461 and 1,309
-violations after its first four passes and was still running when this was
+detailed route with 12 threads that had left 29,429, 7,238, 5,461, 1,309,
+838 and 664 violations after its first six passes and was still running when this was
 written. The route stage writes a database after each pass and, given one,
 routes on from it in the router's stepped mode (on the partition from its
 second pass: 768, 36 and 0 violations in 30 minutes), so a route that a stop
@@ -100,7 +100,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps (recorded top); 398.9 to 507.3 ps over 25,490 sinks, skew 108.5 ps on the database after route pass 3 of the `a9085bd` build | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461 and 1,309 after passes 0 to 3 (37 to 56 minutes each), run going on; a stopped route now goes on from the database of its last pass | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461, 1,309, 838 and 664 after passes 0 to 5 (37 to 56 minutes each), run going on; a stopped route now goes on from the database of its last pass | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) on the recorded top; -37.3 ps (15) / -30.7 ps (89) in the flow's extraction of the database after route pass 3 of the `a9085bd` build, after 163 flavor swaps | `signoff run` permuter, slack; swap stage | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
@@ -156,8 +156,8 @@ Open (each failing check is a row of `signoff/pending`):
   write ports' pin groups (160 pins each within 18.6 um), and 36% in the
   20 um above the partitions' north edge. A build with those groups over
   30 um and 5,893 fewer hold cells (scan chains restitched by clock leaf)
-  left 29,429 after its first pass and 1,309 after its fourth, the same
-  course, so the pass count does not follow those causes; its route was
+  left 29,429 after its first pass, 1,309 after its fourth and 664 after
+  its sixth, a course no faster than before, so the pass count does not follow those causes; its route was
   still running when this was written. The route stage writes a database
   after each pass and routes on from one in the router's stepped mode, so
   a route that a stop cuts short loses only the pass under way and one
