@@ -582,6 +582,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 768 (incremental pass) / 36 / 0 after passes 3 and 4; 30 minutes for the stage
      - not kept (``top_closure.rst``)
+   * - tree-stage trials for the next build: P (partitions 30 ps later, write clocks 130 ps ahead, hold derate 0.7), Q (P with write clocks on gate-free tree nets), R (hold derate alone)
+     - scripts after 5c61c6a in private copies; P from the floorplan, Q and R from P's placement
+     - permuter
+     - global route (P, R); shift stage (Q, stopped)
+     - P -69.6 / -1,024.1 (56); R -31.8 / -493.0 (43)
+     - P -34.8 (65); Q 4,357 endpoints failing before repair; R -38.7 (83)
+     - 0 after 2 rounds (P, R)
+     - not run
+     - P 60,181 cells; R 60,908 cells (``top_closure.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

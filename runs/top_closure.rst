@@ -401,8 +401,9 @@ floorplan of the same netlist and partition views, each to global routing
      - not reached
    * - R
      - the hold derate alone
-     - see below
-     - see below
+     - 957 hold cells (22 in ``a9085bd``); setup -64.9 ps (7), as in
+       ``a9085bd``
+     - -31.8 ps (43) / -38.7 ps (83), 60,908 cells
 
 In P the worst setup path was again a ready input into a landing buffer's
 clock-gate enable, 37 ps worse than in ``a9085bd``: one write clock had
@@ -413,4 +414,9 @@ moved whole subtrees. A write clock well ahead of the registers needs a tap
 buffer of its own at the upper net; that was not built. The partitions'
 offset trades the skew across the levels against the partitions' outputs
 into the top's clock-gate enables, the worst setup path of the pass-3
-database; it stays in the scripts at 0 ps.
+database; it stays in the scripts at 0 ps. The hold derate alone (R) put
+957 hold cells on the partitions' outputs at the tree stage and left setup
+and the view-based hold at global routing as in ``a9085bd``, for 2,227 more
+cells; whether it closes the flat hold misses shows only on a routed top.
+The committed scripts keep it (``view_hold_derate 0.7``), with the write
+clocks 80 ps ahead and no partition offset.

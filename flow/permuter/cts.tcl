@@ -188,14 +188,14 @@ proc level_after_tree {} {
   set mux u_core_mux.u_mux/A1
   set step 0.0
   for {set round 0} {$round < 3} {incr round} {
-    set common [expr {[dict get $found top] - [mean_partition $found]}]
+    set common [expr {[dict get $found top] + $::partition_clock_offset - [mean_partition $found]}]
     if {abs($common) <= $balance_tolerance} {
       break
     }
     set cells [expr {$step > 0 ? max(1, int(round(abs($common) / $step))) : 1}]
     delay_ahead core_clk [expr {$common > 0 ? $root : $mux}] $cells
     set found [arrivals $insertion]
-    set moved [expr {abs(([dict get $found top] - [mean_partition $found]) - $common)}]
+    set moved [expr {abs(([dict get $found top] + $::partition_clock_offset - [mean_partition $found]) - $common)}]
     set step [expr {max(1.0, $moved / $cells)}]
     puts [format "clock tree: %d delay cells ahead of %s, %.1f ps each" $cells [expr {$common > 0 ? $root : $mux}] $step]
   }
@@ -205,7 +205,7 @@ proc level_after_tree {} {
     set top [dict get $found top]
     set changed 0
     foreach pin [partition_pins] {
-      set early [expr {$top - [dict get $found $pin]}]
+      set early [expr {$top + $::partition_clock_offset - [dict get $found $pin]}]
       if {$early <= $balance_tolerance} {
         continue
       }
@@ -232,7 +232,11 @@ proc level_after_tree {} {
 # the partitions comes about 30 ps after the registers' clock at the fast
 # corner, so each write clock moves to the net of its ungated tree within
 # 40 um whose arrival comes nearest 80 ps (slow corner) before the registers'
-# mean. The read address comes from the write port's ready input, whose budget
+# mean. On the routed top that left the write clocks no earlier than the
+# partitions' registers (flat hold -34.0 ps at FF into the write data), but
+# hung 130 ps ahead they loaded the tree's upper nets and its balance chains
+# with long wires: a clock gate's pin reached 159 ps of slew, and 4,357
+# endpoints missed hold at the tree stage (runs/top_closure.rst). The read address comes from the write port's ready input, whose budget
 # counts from that mean, and the read clocks sat on leaves 45 to 140 ps ahead
 # of it (setup -127 ps at global routing), so they move to the mean.
 set macro_clock_lead {wclk 80.0 rclk 0.0}

@@ -55,6 +55,21 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set tree_macros fakeregfile_*
 set hold_margin 10
 
+# the partitions' registers against the top's at the tree stage, in ps: on
+# placement estimates the tree stage put the partitions' registers 9.6 ps
+# after the top's mean (426.3 against 416.7 ps), and routed and extracted
+# they sat 25.1 ps before it (424.0 against 449.1 ps at SS), since the top's
+# clock wires came out longer than estimated; the core_clk skew across the
+# levels was then 108.5 ps, the partitions' earliest registers at one end
+# (runs/top_closure.rst). Aimed 30 ps later, the partitions' outputs lose as
+# much setup into the top's clock-gate enables, whose worst path already
+# missed by 37.3 ps on that top, so the trunk keeps aiming at the top's
+# estimated mean until those paths have the margin.
+set partition_clock_offset 0.0
+
+# early derate on the partitions' view arcs for hold repair (see repair_timing below)
+set view_hold_derate 0.7
+
 # core_clk alone sets the latency for the shared test clock; hclk keeps its own
 # short tree, since following core_clk would take it past its 350 ps cap
 set tree_clocks {core_clk}
@@ -99,6 +114,16 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
       unset_dont_use $delay_cells
 
+      # The partition's timing view holds one delay table an arc, that of
+      # its slowest path, so hold here saw the partitions' outputs late: on
+      # the routed top a partition's output came 131 ps after its clock pin
+      # in flat timing, where the fast view gives 189 ps, and flat hold read
+      # -34.0 ps on 546 paths from the partitions' registers that the top
+      # alone passed (runs/top_closure.rst). Hold repair takes the
+      # partitions' arcs early at 0.7 of the view, on top of the 5% derate.
+      set partition_cells [get_cells u_port*]
+      set_timing_derate -early -cell_delay [expr {0.95 * $::view_hold_derate}] $partition_cells
+
       # On the routed top the landing macros' address pins lead the hold
       # misses, and a buffer there breaks setup, so repair stopped after four
       # buffers with 1,062 endpoints left. The registers are repaired first,
@@ -127,6 +152,7 @@ if {[info exists ::env(FLOW_STAGE)] && $::env(FLOW_STAGE) in {cts global_route h
       if {[catch {repair_timing_full {*}$args -max_buffer_percent 15} message]} {
         puts "repair_timing: $message"
       }
+      set_timing_derate -early -cell_delay 0.95 $partition_cells
       set_dont_use $delay_cells
     }
     unset_path_exceptions -to $window
