@@ -583,7 +583,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 768 (incremental pass) / 36 / 0 after passes 3 and 4; 30 minutes for the stage
      - not kept (``top_closure.rst``)
    * - tree-stage trials for the next build: P (partitions 30 ps later, write clocks 130 ps ahead, hold derate 0.7), Q (P with write clocks on gate-free tree nets), R (hold derate alone)
-     - scripts after 5c61c6a in private copies; P from the floorplan, Q and R from P's placement
+     - R: the scripts of 55bf0db; P and Q: the same with the changes named, in private copies; P from the floorplan, Q and R from P's placement
      - permuter
      - global route (P, R); shift stage (Q, stopped)
      - P -69.6 / -1,024.1 (56); R -31.8 / -493.0 (43)
