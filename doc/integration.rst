@@ -401,6 +401,20 @@ read, ``permuter`` is linked, each ``u_port{p}`` gets ``link_port.spef``
 (``read_spef -path``) and the top gets ``permuter.spef``
 (``make check-flat-timing``).
 
+Hold must not be judged through a view either. Each arc of a view holds one
+delay table, that of the block's slowest path between its pins, and the
+fast-corner view uses it for hold too. From ``core_clk`` to
+``recv_data[60]`` the partition's fast view gives 161 to 189 ps over the
+table's loads, where the flat path takes 131 ps, so a check through the
+view sees the output up to about 60 ps late. On the top's database after
+route pass 3 of the ``a9085bd`` build, 546 hold paths from the partitions'
+registers missed by up to 34.0 ps at FF in flat timing and passed in the
+top's own timing (run record "Top closure on the rebuilt partition"). The
+top's hold repair therefore reads the partitions' arcs early at 0.7
+(``view_hold_derate``), and its hold is judged in flat timing; a chip that
+places the top through its views should do the same with the top's own
+outputs.
+
 Lane tables
 -----------
 
@@ -539,7 +553,9 @@ measures stands as a row of the sign-off's pending list.
      - 29,739 violations after the recorded top's one pass, and 224 after
        six passes of a later run on the same global routes, which was not
        finished; on the rebuilt partition 404 after six passes, not
-       finished (run record "Top closure on the rebuilt partition")
+       finished, and 664 after six passes of the ``a9085bd`` build, whose
+       route goes on from the database of its last pass (run record "Top
+       closure on the rebuilt partition")
      - 0
    * - top DRC and LVS
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
@@ -550,7 +566,10 @@ measures stands as a row of the sign-off's pending list.
        specification's 56%")
      - 56%, 71,500 um2
    * - top ``core_clk`` setup at SS, hold at FF and at SS
-     - -67.7 ps, -37.6 ps, -57.8 ps
+     - -67.7 ps, -37.6 ps, -57.8 ps on the recorded top; -37.3 ps and
+       -30.7 ps in the flow's extraction of the ``a9085bd`` build after
+       route pass 3, and in flat timing -27.6 ps setup, -34.0 ps hold at FF
+       and -38.5 ps at SS
      - 0
    * - top hold in shift mode at SS
      - -73.2 ps at the link data inputs
@@ -559,7 +578,8 @@ measures stands as a row of the sign-off's pending list.
      - -10.6 ps setup, -13.2 ps hold (flat +4.8 and +2.3 ps)
      - 0
    * - ``core_clk`` skew across the levels
-     - 188.3 ps
+     - 188.3 ps on the recorded top; 108.5 ps on the ``a9085bd`` build after
+       route pass 3
      - 100 ps
    * - clock slew and data slew
      - over 60 ps on 10 register clock pins, over 0.32 ns on 47 pins
