@@ -10,7 +10,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the review of
 the plan is [doc/design_review.rst](doc/design_review.rst), and the notes for
 placing the block are in [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/permuter_pass3.png" width="520" alt="top level after three route passes">
+<img src="doc/images/permuter_pass3.png" width="520" alt="top level after four route passes">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
 The top after the first four passes of its detailed route on the rebuilt
