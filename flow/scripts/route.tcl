@@ -77,7 +77,8 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   # one incremental pass finds the violations and the schedule then goes on
   # from pass N + 1. A stepped run writes its database only at its end.
   puts "route: routing on from pass $last of an earlier run"
-  detailed_route -single_step_dr -output_drc $reports/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -single_step_dr -output_drc $reports/route.drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_iterations -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.950 3 1
   puts "route: incremental pass, [detailed_route_num_drvs] violations"
   set schedule [route_schedule]
@@ -92,9 +93,13 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   }
   drt::step_end
 } else {
+  # each pass from the second on also writes its violations' report
+  # (route.drc.rpt-N.rpt, N the router's count of its passes in this run), so
+  # that a long route can be read by where its violations stay
   set_debug_level DRT snapshot 1
   detailed_route_debug -snapshot_dir $passes
-  detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_iterations \
+    -verbose 1
 }
 check_antennas -report_file $reports/route.antennas.txt
 
