@@ -316,7 +316,11 @@ database (three threads, the route script of ``b2bf805``), the stage
 reported 768 violations after the incremental pass, 36 after pass 3 and 0
 after pass 4, and ended with fill and reports in 30 minutes; its route
 report is empty, and on the global-route estimates core_clk reads +51.5 ps
-setup (SS) and +5.4 ps hold (FF). A route that a stop cuts short thus
+setup (SS) and +5.4 ps hold (FF). Run again with the route script of
+``883aa68`` (four threads), which also has each pass write its
+violations' report, it gave the same 768, 36 and 0 in 30 minutes and
+wrote ``route.drc.rpt-1.rpt`` (the 36 violations after pass 3) and
+``route.drc.rpt-2.rpt`` (empty). A route that a stop cuts short thus
 loses only the pass under way and the one incremental pass that starts the
 next run.
 
