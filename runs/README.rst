@@ -544,7 +544,7 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not read
      - not read
      - 0
-     - 29,429 / 7,238 / 5,461 / 1,309 / 838 / 664 after passes 0 to 5 (37, 56, 39, 51, 43 and 44 minutes)
+     - 29,429 / 7,238 / 5,461 / 1,309 / 838 / 664 / 637 / 583 after passes 0 to 7 (37 to 56 minutes each)
      - each pass's database kept in the run's folder (``top_closure.rst``)
    * - the same tree database, shift stage repairing the macros' inputs after the registers'
      - d9a31d9 scripts, from the tree stage of a9085bd

@@ -263,7 +263,8 @@ which the landing pairs share. The route stage (12 threads) on the
 ``a9085bd`` build left 29,429 violations after the first pass (37 minutes;
 30,155 before), 7,238 after the second (56 minutes), 5,461 after the
 third (39 minutes), 1,309 after the fourth (51 minutes), 838 after the
-fifth (43 minutes) and 664 after the sixth (44 minutes): a course no
+fifth (43 minutes), 664 after the sixth (44 minutes), and 637 and 583
+after the seventh and eighth: a course no
 faster than before (986, 638 and 404 after the earlier build's fourth to
 sixth passes), so the first pass's count does not follow the scan hold
 cells or the pin groups' width. Its route had not ended when this was
