@@ -354,14 +354,28 @@ the specification budgets; nothing is added to it.
      - Limit
      - Run
    * - ``link_port``
-     - 0.60% per rail
+     - VDD 0.52% (3.65 mV), VSS 0.47% (3.30 mV)
      - 1%
-     - ``signoff run`` link_port, ir
+     - ``signoff run`` link_port, ir, on the partition rebuilt with the rule 3
+       RTL
    * - ``permuter``
      - VDD 1.55%, VSS 1.94%
      - 2%
      - ``signoff run --only power,ir`` on the recorded top with the committed
        bumps, limits of ``c2f6a9e``
+   * - both levels added
+     - VDD 1.08% (7.55 mV), VSS 1.17% (8.16 mV), worst at ``u_port0``
+     - none of its own
+     - ``make ir-levels`` on the two runs above
+
+The levels' drops add. ``make ir-levels`` (``scripts/ir_levels.py``) takes
+the top's drop at each partition's supply node, the voltage that the top's
+solver gives the partition instance (3.89 to 3.90 mV on VDD and 4.85 to
+4.86 mV on VSS over the eight copies), and adds the partition's own worst
+drop from its sign-off run. The solver gives one node an instance, so the
+top's figure is that node's and not the worst over the partition's M6
+straps. The top's run used the partition's layout from before the rule 3
+change; it has not been run again on the rebuilt partition.
 
 Timing views
 ------------

@@ -425,3 +425,56 @@ and the view-based hold at global routing as in ``a9085bd``, for 2,227 more
 cells; whether it closes the flat hold misses shows only on a routed top.
 The committed scripts keep it (``view_hold_derate 0.7``), with the write
 clocks 80 ps ahead and no partition offset.
+
+Repair after routing, tried again on the partition
+--------------------------------------------------
+
+The earlier trial on the routed partition (above) ran the routed path of
+``flow/scripts/eco.tcl`` as it then stood, with setup repair ahead of hold
+repair, and unwired 11,030 nets, a third of the block. Three more trials ran on the signed-off partition's
+final database (``build/flow/link_port/final.odb``, its extraction read at
+both corners), each with the routed path of ``flow/scripts/eco.tcl``
+written out in a trial script: filler cells removed, hold repair only (no
+setup repair), the unchanged cells locked around the detailed placement,
+the wires of every net on a new, resized or moved cell destroyed, the
+incremental global route, then the router in its normal mode (four
+threads). Each trial reported how many nets kept wires and guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Repair
+     - Cells changed, nets unwired
+     - Router's violations after each pass
+   * - E1
+     - both modes' constraints, hold margin 15 ps: 845 buffers
+     - 1,863, 3,686
+     - 2,305, 235, 226, 146, 144, 143, 141, 137, 136 (stopped)
+   * - E2
+     - as E1, the guides of the nets that kept their wires kept as well
+       (E1 cleared them)
+     - 1,863, 3,686
+     - 796 at 30% of the first pass, against 880 in E1 (stopped)
+   * - E3
+     - functional constraints, hold margin 10 ps: 443 buffers
+     - 443, 885
+     - 712, 97, 92, 0
+
+E3 routed clean in four passes: 37.5 minutes of routing, 47.5 minutes for
+the whole stage, with four threads. Its first two passes took 13 minutes
+each over the whole block, as long as a pass of the partition's own route.
+Whether the guides of the wired nets are kept or cleared made little
+difference (E2 against E1). E1 stalled at about 140 violations, half of
+them between clock nets, which keep their double-spacing rule, and the
+supply rails on M2. In every trial the repair's targets were the transmit
+data outputs, which read -130.7 ps of hold with both corners loaded in one
+session (the window that the flow's own repair leaves out), so the trials
+measure the router carrying a routed database with new cells on it; they
+are not a repair that the partition needs, and their databases were not
+kept. So the router does carry a routed database on when the change is
+a few hundred hold buffers. Since setup repair resizes cells and each
+resized cell's nets lose their wires, the routed path of ``eco.tcl`` now
+repairs hold only unless ``eco_setup`` is set; setup after routing stays
+with the swap stage. The stage has not yet run on the routed top, whose
+passes take 40 to 50 minutes each.

@@ -154,3 +154,10 @@ check-scan-shift: checks-export $(CHECKS_DIR)/models/cells_L.v $(CHECKS_DIR)/mod
 	  grep -q "^SCAN SHIFT PASS" $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# the two levels' static IR drops added, from a sign-off run's output at each level (no limit of its own)
+IR_TOP_RUN ?= build/signoff/permuter
+IR_PARTITION_RUN ?= build/signoff/link_port
+.PHONY: ir-levels
+ir-levels:
+	$(FLOW_PYTHON) scripts/ir_levels.py $(IR_TOP_RUN) $(IR_PARTITION_RUN)

@@ -68,9 +68,18 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-# buffer removal on the extracted top crashed in its slew estimate (signal 11
-# in stitchTrees), so the routed database is repaired without it
-if {$routed} {
+# Setup on the routed database is the swap stage's, which keeps every wire.
+# Setup repair here resizes cells, and each resized cell's nets lose their
+# wires: with setup and hold repair on the routed partition 11,030 nets were
+# unwired and its route did not converge, where hold repair alone (443
+# buffers, 885 nets unwired) routed clean in four passes
+# (runs/top_closure.rst). eco_setup 1 brings setup repair back, without
+# buffer removal, which crashed on the extracted top in its slew estimate
+# (signal 11 in stitchTrees).
+if {![info exists eco_setup]} {
+  set eco_setup 0
+}
+if {$routed && $eco_setup} {
   repair_timing -setup -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -13,6 +13,7 @@ set input [file normalize $::env(FLOW_INPUT)]
 if {[string first [file normalize $passes]/ $input] == 0} {
   file delete -force $passes.previous
   file rename $passes $passes.previous
+  set input [file normalize $passes.previous/[file tail $input]]
 } elseif {[string first [file normalize $passes.previous]/ $input] != 0} {
   file delete -force $passes.previous
 }
@@ -77,9 +78,40 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   # one incremental pass finds the violations and the schedule then goes on
   # from pass N + 1. A stepped run writes its database only at its end.
   puts "route: routing on from pass $last of an earlier run"
+  # a stepped run keeps each pass's database only if the router writes
+  # snapshots from its steps too; the file route_passes/stop, made while the
+  # run goes on, ends it after the pass in progress with its database written
+  set_debug_level DRT snapshot 1
+  detailed_route_debug -snapshot_dir $passes
   detailed_route -single_step_dr -output_drc $reports/route.drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.950 3 1
+  # The router can stop with DRT-1231 on a pin that no access point reaches
+  # any more under its old wires (on the top from pass 7 of the a9085bd
+  # build, 21 minutes into the incremental pass). The router has written
+  # nothing back by then, so the nets of that pin's cell lose their wires in
+  # the input database, which is written again, and the stage ends with the
+  # error, to be run again on the same input.
+  if {[catch {drt::step_dr 7 0 3 8 0 8 0.950 3 1} message]} {
+    set source [open [file dirname $::env(FLOW_OUTPUT)]/logs/$::env(FLOW_STAGE).log]
+    set text [read $source]
+    close $source
+    if {$message ne "DRT-1231" || ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route: no cell for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "route: [$net getName] loses its wires"
+      }
+    }
+    write_db $input
+    error "route: DRT-1231 at $pin; its cell's nets are unwired in $input, run the stage again on it"
+  }
   puts "route: incremental pass, [detailed_route_num_drvs] violations"
   set schedule [route_schedule]
   # passes 1 and 2 route every net from its guides, so a run on from pass 0
@@ -90,6 +122,10 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
     }
     drt::step_dr {*}[lindex $schedule $pass]
     puts "route: pass $pass, [detailed_route_num_drvs] violations"
+    if {[file exists $passes/stop]} {
+      puts "route: stopped after pass $pass ($passes/stop)"
+      break
+    }
   }
   drt::step_end
 } else {

@@ -108,6 +108,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 3.8 ps (SS) and 2.8 ps (FF); RX spread 51.3 ps (SS) and 26.2 ps (FF) | `make check-lanes` (flat) | met |
 | Flat timing, routed top with the routed partition | 0 | func SS setup -64.9 ps (22 endpoints), SS hold -145.2 ps, FF hold -73.2 ps (2,057); shift hold -46.1 ps (SS), -43.0 ps (FF) on the recorded top; on the database after route pass 3 of the `a9085bd` build: func SS setup -27.6 ps (16), SS hold -38.5 ps (569), FF hold -34.0 ps (616, 546 of them from the partitions' registers to the landing macros' write data and frame addresses, which the partition's single-table timing view shows up to about 60 ps later than they are); shift hold -75.1 ps (SS), -39.2 ps (FF) | `make check-flat-timing` | open |
 | Top IR drop per rail | at most 2% | VDD 1.55%, VSS 1.94% (static, each bump's pad feeding its rail's M9 straps), worst at port 0's upper landing macro, with the landing macros at their typical views' 6.05 to 6.07 mW each and no power added | `signoff run --only power,ir` permuter on the recorded top, limits of `c2f6a9e` | met |
+| Both levels' IR drop added | none of its own (1% and 2% a level) | VDD 1.08% (7.55 mV), VSS 1.17% (8.16 mV): the top's drop at each partition's supply node (its solver's one node an instance) plus the partition's own worst | `make ir-levels` on the run above and the partition's sign-off run | recorded |
 | SLVT share | at most 32% of cells | 8.3% (20,112 of 243,409) | `make check-slvt` | met |
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 243,409 (8 x 22,512 + 63,313, routed); the top's own logic synthesizes to 48,165 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
