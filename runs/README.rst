@@ -591,6 +591,24 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0 after 2 rounds (P, R)
      - not run
      - P 60,181 cells; R 60,908 cells (``top_closure.rst``)
+   * - partition, hold buffers on the routed database routed on (trials E1 to E3)
+     - a trial script written from the routed path of eco.tcl (6851db3 keeps its result: hold repair only), four threads, on the signed-off partition's final database
+     - link_port
+     - detailed route after hold repair; databases not kept
+     - not read
+     - repair targets were the transmit data outputs' two-corner window artifact (-130.7 ps)
+     - not run
+     - E1 (845 buffers, 3,686 nets unwired): 2,305 / 235 / 226 / 146 / 144 / 143 / 141 / 137 / 136, stopped; E2 (E1 with the wired nets' guides kept): 796 at 30% of pass 0, stopped; E3 (443 buffers, 885 nets unwired): 712 / 97 / 92 / 0 in 37.5 minutes
+     - ``top_closure.rst``, "Repair after routing, tried again on the partition"
+   * - the two levels' IR drops added
+     - ir_levels.py of 6851db3 on the recorded top's power and IR run and the rebuilt partition's sign-off run
+     - both
+     - report
+     - not read
+     - not read
+     - not run
+     - not run
+     - VDD 7.55 mV (1.08%), VSS 8.16 mV (1.17%) at u_port0; the script failed as it should on a run folder without the IR files and on a voltage table without the partition rows
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

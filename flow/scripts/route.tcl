@@ -86,12 +86,18 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   detailed_route -single_step_dr -output_drc $reports/route.drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
   # The router can stop with DRT-1231 on a pin that no access point reaches
-  # any more under its old wires (on the top from pass 7 of the a9085bd
-  # build, 21 minutes into the incremental pass). The router has written
-  # nothing back by then, so the nets of that pin's cell lose their wires in
-  # the input database, which is written again, and the stage ends with the
-  # error, to be run again on the same input.
-  if {[catch {drt::step_dr 7 0 3 8 0 8 0.950 3 1} message]} {
+  # any more under its old wires: on the top from pass 7 of the a9085bd
+  # build, twice in the incremental pass (21 and 40 minutes in) and once in
+  # the next pass, at three scan flops within 5 um of one another's column
+  # (runs/top_closure.rst). A stepped run writes nothing back before its
+  # end, so the nets of that pin's cell lose their wires in the input
+  # database, which is written again, and the stage ends with the error, to
+  # be run again on the same input.
+  proc step {args} {
+    global block input
+    if {![catch {drt::step_dr {*}$args} message]} {
+      return
+    }
     set source [open [file dirname $::env(FLOW_OUTPUT)]/logs/$::env(FLOW_STAGE).log]
     set text [read $source]
     close $source
@@ -112,6 +118,7 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
     write_db $input
     error "route: DRT-1231 at $pin; its cell's nets are unwired in $input, run the stage again on it"
   }
+  step 7 0 3 8 0 8 0.950 3 1
   puts "route: incremental pass, [detailed_route_num_drvs] violations"
   set schedule [route_schedule]
   # passes 1 and 2 route every net from its guides, so a run on from pass 0
@@ -120,7 +127,7 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
     if {[detailed_route_num_drvs] == 0} {
       break
     }
-    drt::step_dr {*}[lindex $schedule $pass]
+    step {*}[lindex $schedule $pass]
     puts "route: pass $pass, [detailed_route_num_drvs] violations"
     if {[file exists $passes/stop]} {
       puts "route: stopped after pass $pass ($passes/stop)"
