@@ -473,8 +473,69 @@ session (the window that the flow's own repair leaves out), so the trials
 measure the router carrying a routed database with new cells on it; they
 are not a repair that the partition needs, and their databases were not
 kept. So the router does carry a routed database on when the change is
-a few hundred hold buffers. Since setup repair resizes cells and each
+a few hundred hold buffers. The first trial on the routed partition, 17
+shift-mode buffers with the repair stage of ``1127f94`` (setup repair
+ahead of hold repair, on the route stage's database), had still routed the
+whole block again (626,918 violations at 90% of its first pass,
+``runs/link_port_rebuild.rst``); what sets that run apart from E3 was not
+established. Since setup repair resizes cells and each
 resized cell's nets lose their wires, the routed path of ``eco.tcl`` now
 repairs hold only unless ``eco_setup`` is set; setup after routing stays
 with the swap stage. The stage has not yet run on the routed top, whose
 passes take 40 to 50 minutes each.
+
+Routing on from pass 7 of the top
+---------------------------------
+
+The top's route of the ``a9085bd`` build had been stopped during its pass
+8, leaving the database of pass 7 (583 violations,
+``route_passes/drt_iter7.odb``). The route stage was run on from it in the
+stepped mode with 12 threads, three times, in a folder of its own, with the
+route script of the working tree between ``94fd73b`` and ``fc8f9f5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Course
+   * - 1
+     - pass 7's database as written
+     - pin access 3 minutes (no standard-cell pin without an access point);
+       the incremental pass stopped with DRT-1231 (a pin without an access
+       point) at ``u_packer.g_slot[70].u_slot.q[11]$_DFF_P_/D`` 21 minutes
+       in, at 635 violations and 70% of the pass
+   * - 2
+     - the same, with that cell's four nets unwired
+     - the incremental pass stopped with DRT-1231 at
+       ``u_packer.g_slot[16].u_slot.q[10]$_DFF_P_/SE`` 40 minutes in, at
+       1,004 violations and 90%; the stage unwired that cell's five nets in
+       its input and ended, as it now does
+   * - 3
+     - the same, and every net of the 1,144 cells in a box of 22 by 23 um
+       around the two cells (x 326 to 348 um, y 174 to 197 um) unwired,
+       1,546 nets
+     - the incremental pass ended after 58 minutes with 5,969 violations;
+       the next pass (pass 8 of the schedule) stopped with DRT-1231 at
+       ``u_packer.result_slot_b[30]$_DFFE_PP_/SI`` about 16 minutes in
+
+The three cells are scan flops (``SDFHx1``) at (334.9, 184.7), (337.9,
+180.9) and (339.7, 152.0) um, all within 5 um of x = 338.7 um, where ports 6
+and 7 meet, east of ``u_landing6.u_sram.u_high`` (which ends at x = 335.0
+um). The same cells had been routed by passes 0 to 7 of the run that wrote
+the database, without that error. What the router finds missing there was
+not found: each cell had its preferred access points in the database, and
+the pin access step reported none missing. The stepped run wrote no
+snapshot after its incremental pass, and its first violations' report
+comes only after the pass after it, so no report of where the 583
+violations sit was obtained. Unwiring the box cost more than it gave: the
+incremental pass then routed 1,546 nets into the densest corner of the
+strip and left ten times the violations of pass 7.
+
+So on the top, routing on from a pass's database, which routed the
+partition clean from its pass 1, stops on DRT-1231 at cells that its
+earlier passes had routed, and each stop costs the pass under way. The
+route stage now answers the error in every stepped pass as in the first
+one: it unwires the named cell's nets in the input database and ends, to
+be run again on that input. The top's best routed database stays pass 7's
+(583 violations).
