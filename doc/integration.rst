@@ -567,9 +567,10 @@ measures stands as a row of the sign-off's pending list.
      - 29,739 violations after the recorded top's one pass, and 224 after
        six passes of a later run on the same global routes, which was not
        finished; on the rebuilt partition 404 after six passes, not
-       finished, and 664 after six passes of the ``a9085bd`` build, whose
-       route goes on from the database of its last pass (run record "Top
-       closure on the rebuilt partition")
+       finished, and 583 after eight passes of the ``a9085bd`` build, whose
+       route, run on from that pass's database, stopped three times with
+       the router's DRT-1231 at scan flops that those passes had routed
+       (run record "Top closure on the rebuilt partition")
      - 0
    * - top DRC and LVS
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
