@@ -568,7 +568,7 @@ measures stands as a row of the sign-off's pending list.
        six passes of a later run on the same global routes, which was not
        finished; on the rebuilt partition 404 after six passes, not
        finished, and 583 after eight passes of the ``a9085bd`` build, whose
-       route, run on from that pass's database, stopped three times with
+       route, run on from that pass's database, stopped four times with
        the router's DRT-1231 at scan flops that those passes had routed
        (run record "Top closure on the rebuilt partition")
      - 0

@@ -609,6 +609,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - VDD 7.55 mV (1.08%), VSS 8.16 mV (1.17%) at u_port0; the script failed as it should on a run folder without the IR files and on a voltage table without the partition rows
+   * - the top's route on from pass 7 of the a9085bd build, stepped mode, 12 threads, four runs
+     - route script of the working tree after 94fd73b (runs 1 to 3) and of fc8f9f5 (run 4)
+     - permuter
+     - detailed route, incremental pass and pass 8 at most; no database written
+     - not read
+     - not read
+     - 0
+     - runs 1 and 2: DRT-1231 in the incremental pass (21 and 40 minutes in); run 3 (1,546 nets unwired first): 5,969 after the incremental pass, DRT-1231 in pass 8; run 4 (15 nets unwired first): 1,342 after the incremental pass, DRT-1231 in pass 8 at 40%
+     - each stop at a scan flop routed by passes 0 to 7 (``top_closure.rst``, "Routing on from pass 7 of the top")
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -490,7 +490,7 @@ Routing on from pass 7 of the top
 The top's route of the ``a9085bd`` build had been stopped during its pass
 8, leaving the database of pass 7 (583 violations,
 ``route_passes/drt_iter7.odb``). The route stage was run on from it in the
-stepped mode with 12 threads, three times, in a folder of its own, with the
+stepped mode with 12 threads, four times, in a folder of its own, with the
 route script of the working tree between ``94fd73b`` and ``fc8f9f5``:
 
 .. list-table::
@@ -522,8 +522,16 @@ route script of the working tree between ``94fd73b`` and ``fc8f9f5``:
 The three cells are scan flops (``SDFHx1``) at (334.9, 184.7), (337.9,
 180.9) and (339.7, 152.0) um, all within 5 um of x = 338.7 um, where ports 6
 and 7 meet, east of ``u_landing6.u_sram.u_high`` (which ends at x = 335.0
-um). The same cells had been routed by passes 0 to 7 of the run that wrote
-the database, without that error. What the router finds missing there was
+um). A fourth run, from pass 7's database with only the three cells' 15
+nets unwired (route script of ``fc8f9f5``, which answers the error in
+every pass), ended its incremental pass after 62 minutes with 1,342
+violations, and pass 8 stopped with DRT-1231 about 35 minutes in (1,120
+violations at 40%), at ``u_packer.g_stage[1].u_hold1.q[45]$_DFF_P_/D``,
+another scan flop, at (232.3, 179.6) um within port 4's span; the stage
+unwired its nets in the input and ended. So the cells are not in one
+place: three of the four sit 12 to 17 um below the north edge, where the
+write ports' pins come in. The same cells had been routed by passes 0 to 7
+of the run that wrote the database, without that error. What the router finds missing there was
 not found: each cell had its preferred access points in the database, and
 the pin access step reported none missing. The stepped run wrote no
 snapshot after its incremental pass, and its first violations' report
@@ -534,7 +542,8 @@ strip and left ten times the violations of pass 7.
 
 So on the top, routing on from a pass's database, which routed the
 partition clean from its pass 1, stops on DRT-1231 at cells that its
-earlier passes had routed, and each stop costs the pass under way. The
+earlier passes had routed (four runs, four cells), and each stop costs the
+pass under way. The
 route stage now answers the error in every stepped pass as in the first
 one: it unwires the named cell's nets in the input database and ends, to
 be run again on that input. The top's best routed database stays pass 7's
