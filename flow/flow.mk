@@ -10,10 +10,12 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts hold global_route route route_snapshot eco swap fill final abstract checks image
+flow_stages := cts hold global_route route route_snapshot eco swap fill final abstract checks image cut_points
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
+# what the route and repair stages run on a routed database
+flow_cut_points := flow/scripts/cut_points.tcl flow/scripts/cut_points.py
 
 # the platform sets DONT_USE_CELLS outright, so only the command line can add
 # to it; DFFHQx4 has no scan twin
@@ -61,7 +63,7 @@ $(link_port_build)/synth.v: $(link_port_build)/synth.inputs
 $(link_port_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(LINK_PORT_SDC) \
 	  $(wildcard constraints/link_port.*.sdc) flow/link_port/settings.tcl $(wildcard flow/link_port/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl)
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl $(flow_cut_points))
 
 $(link_port_build)/floorplan.odb: $(link_port_build)/synth.v $(link_port_build)/floorplan.inputs
 	$(link_port_env) flow/stage.sh link_port floorplan flow/link_port/floorplan.tcl $<
@@ -146,7 +148,7 @@ $(permuter_build)/synth.v: $(permuter_build)/synth.inputs
 $(permuter_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(PERMUTER_SDC) \
 	  $(permuter_stage_sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl) \
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl $(flow_cut_points)) \
 	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl)
 
 $(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs

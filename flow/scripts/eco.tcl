@@ -121,6 +121,11 @@ if {$incremental} {
 }
 
 if {$routed} {
+  # nets whose wires were cut on a pin at a window's edge are routed afresh,
+  # since the router stops with DRT-1231 where a window's edge meets such a
+  # cut again (cut_points.tcl)
+  source $::env(FLOW_DIR)/scripts/cut_points.tcl
+  unwire_cut_points $::env(FLOW_INPUT) $reports/$stage.cut_points.txt
   # The router can stop with DRT-1231 on a pin that the stage did not touch,
   # whose old wire no longer reaches an access point. Its nets are then routed
   # afresh and the route is run again.

@@ -78,6 +78,11 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   # one incremental pass finds the violations and the schedule then goes on
   # from pass N + 1. A stepped run writes its database only at its end.
   puts "route: routing on from pass $last of an earlier run"
+  # nets whose wires were cut on a pin at a window's edge are routed afresh,
+  # since the router stops with DRT-1231 where a window's edge meets such a
+  # cut again (cut_points.tcl)
+  source $::env(FLOW_DIR)/scripts/cut_points.tcl
+  unwire_cut_points $input $reports/route.cut_points.txt
   # a stepped run keeps each pass's database only if the router writes
   # snapshots from its steps too; the file route_passes/stop, made while the
   # run goes on, ends it after the pass in progress with its database written
