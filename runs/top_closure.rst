@@ -548,3 +548,56 @@ route stage now answers the error in every stepped pass as in the first
 one: it unwires the named cell's nets in the input database and ends, to
 be run again on that input. The top's best routed database stays pass 7's
 (583 violations).
+
+The cause of the DRT-1231 stops
+-------------------------------
+
+The router raises DRT-1231 while it sets up a window: a wire end of a net
+that lies inside the window and on a pin of that net makes it take the
+pin into the window, and it then stops if none of that pin's access points
+lies inside the window. Read on pass 7's database, the four pins had such
+a wire end, each on a global routing cell line (570 database units
+apart), which is where the router's windows have their edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Wire end (database units)
+     - Preferred access point
+   * - ``u_packer.g_slot[70].u_slot.q[11]$_DFF_P_/D``
+     - M2 (335160, 184797), on the cell line x = 588 x 570
+     - M2 (335169, 184797), 9 units east of the line
+   * - ``u_packer.g_slot[16].u_slot.q[10]$_DFF_P_/SE``
+     - M2 (339150, 180945), x = 595 x 570
+     - M1 (338157, 180945), 993 units west
+   * - ``u_packer.result_slot_b[30]$_DFFE_PP_/SI``
+     - M2 (340290, 152163), x = 597 x 570
+     - M2 (340209, 152127), 81 units west
+   * - ``u_packer.g_stage[1].u_hold1.q[45]$_DFF_P_/D``
+     - M2 (232560, 179703), x = 408 x 570
+     - M2 (232569, 179667), 9 units east
+
+The first, for instance: the net's M2 wire runs east to the pin as two
+pieces, 334953 to 335160 and 335160 to 335169, split where a window of
+an earlier pass ended. The pin's M2 shape spans 335138 to 335290, so a
+window of the incremental pass whose east edge is x = 335160 holds the
+wire end on the pin but not the access point at 335169. Why the run that
+wrote the database did not stop at the same cuts in its own passes was not
+established. In the detailed router's source, a wire end is taken as a
+connection to the pin under it only when the end has no extension, and
+each of the four cut points is stored in the database as a path point
+with an extension of 0. The four cells' preferred access points were
+the same before and after the resumed run's pin access, so the pins'
+access did not change.
+
+``flow/scripts/cut_points.py`` lists the nets with a wire point on a cell
+line that lies on one of the net's own pin shapes and is not that pin's
+preferred access point. On pass 7's database it found 160 such points on
+159 nets (63,804 wired nets, 2,080,559 path points read in 50 s): 67 on M2
+at standard-cell pins, among them all four pins above, 32 on M4 at the
+landing macros' pins and 61 on M5 at the partitions' pins. The route stage, routing on, and the repair stage,
+on a routed database, now take those nets' wires off before the router
+starts (``flow/scripts/cut_points.tcl``), so that they are routed afresh.
+The script was seen to fail on a database without wires (the top's global
+route database).
