@@ -10,7 +10,7 @@ PERMUTER_SDC ?= constraints/permuter.sdc
 
 flow_asap7 := $(FLOW_HOME)/platforms/asap7
 # scripts that every stage runs; a stage after placement also stamps its own
-flow_stages := cts hold global_route route route_snapshot eco swap fill final abstract checks image cut_points
+flow_stages := cts hold global_route route route_snapshot eco swap fill final abstract checks image cut_points clock_ndr
 flow_common := flow/stage.sh flow/stamp.py flow/outline.tcl \
   $(filter-out $(foreach stage,$(flow_stages),flow/scripts/$(stage).tcl),$(wildcard flow/scripts/*.tcl))
 flow_checks := flow/check.sh flow/scripts/checks.tcl scripts/check_floorplan.py
@@ -63,7 +63,8 @@ $(link_port_build)/synth.v: $(link_port_build)/synth.inputs
 $(link_port_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(LINK_PORT_SDC) \
 	  $(wildcard constraints/link_port.*.sdc) flow/link_port/settings.tcl $(wildcard flow/link_port/$*.tcl) \
-	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl $(flow_cut_points))
+	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route,$*),flow/scripts/fill.tcl $(flow_cut_points)) \
+	  $(if $(filter cts route,$*),flow/scripts/clock_ndr.tcl)
 
 $(link_port_build)/floorplan.odb: $(link_port_build)/synth.v $(link_port_build)/floorplan.inputs
 	$(link_port_env) flow/stage.sh link_port floorplan flow/link_port/floorplan.tcl $<
@@ -149,7 +150,8 @@ $(permuter_build)/%.inputs: FORCE
 	@$(FLOW_PYTHON) flow/stamp.py $@ $(flow_common) $(wildcard flow/scripts/$*.tcl) $(PERMUTER_SDC) \
 	  $(permuter_stage_sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
 	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl $(flow_cut_points)) \
-	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl)
+	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl) \
+	  $(if $(filter cts route,$*),flow/scripts/clock_ndr.tcl)
 
 $(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs
 	$(permuter_env) flow/stage.sh permuter floorplan flow/permuter/floorplan.tcl $<

@@ -53,6 +53,11 @@ set scan_chains {core_clk {0 1 2} hclk 3}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_macros fakeregfile_*
+# the rule of twice the spacing on the core_clk and bus_clock trunks only:
+# the trees below the 185 clock gates are short, and where the packer's slot
+# gates sit together their ruled nets crowded the corner that held 477 of
+# the route's 575 violations after its pass 8 (flow/scripts/clock_ndr.tcl)
+set gated_tree_ndr 0
 set hold_margin 10
 
 # the partitions' registers against the top's at the tree stage, in ps: on

@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/scripts/dont_use.tcl
 # settings that a level may leave out
 foreach {name value} {clock_root_buffer BUFx12f_ASAP7_75t_L clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
                       hold_margin 5 tree_macros "" tree_clocks {} clock_delay_buffer BUFx4_ASAP7_75t_L delay_step 12
-                      leaf_buffer BUFx6f_ASAP7_75t_L leaf_driver BUFx12f_ASAP7_75t_L leaf_fanout 20} {
+                      leaf_buffer BUFx6f_ASAP7_75t_L leaf_driver BUFx12f_ASAP7_75t_L leaf_fanout 20
+                      gated_tree_ndr 1} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -56,6 +57,13 @@ dict for {name level_spec} $leaf_levels {
 # register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# a level that sets gated_tree_ndr to 0 keeps the builder's rule of twice the
+# spacing on its trunk only (clock_ndr.tcl)
+if {!$gated_tree_ndr} {
+  source $::env(FLOW_DIR)/scripts/clock_ndr.tcl
+  gated_tree_ndr_off
+}
 
 # nets of the tree below a root, through its buffers only, so that gated
 # branches stay out

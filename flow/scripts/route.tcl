@@ -83,21 +83,33 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   # cut again (cut_points.tcl)
   source $::env(FLOW_DIR)/scripts/cut_points.tcl
   unwire_cut_points $input $reports/route.cut_points.txt
-  # a stepped run keeps each pass's database only if the router writes
-  # snapshots from its steps too; the file route_passes/stop, made while the
-  # run goes on, ends it after the pass in progress with its database written
-  set_debug_level DRT snapshot 1
-  detailed_route_debug -snapshot_dir $passes
+  # a database whose clock tree was built before its level kept the rule of
+  # twice the spacing to the trunk (gated_tree_ndr 0) gets that here, and
+  # the nets that lose the rule are routed afresh
+  if {[info exists gated_tree_ndr] && !$gated_tree_ndr} {
+    source $::env(FLOW_DIR)/scripts/clock_ndr.tcl
+    set unwired 0
+    foreach net [gated_tree_ndr_off] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+      }
+    }
+    puts "route: $unwired clock nets that lose the rule lose their wires"
+  }
+  # the router writes no snapshot of its own in the stepped mode (none in
+  # the top's 101-minute pass 8 on from pass 7); the file route_passes/stop,
+  # made while the run goes on, ends it after the pass in progress, and the
+  # stage then writes that pass's database
   detailed_route -single_step_dr -output_drc $reports/route.drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations -verbose 1
-  # The router can stop with DRT-1231 on a pin that no access point reaches
-  # any more under its old wires: on the top from pass 7 of the a9085bd
-  # build, twice in the incremental pass (21 and 40 minutes in) and once in
-  # the next pass, at three scan flops within 5 um of one another's column
-  # (runs/top_closure.rst). A stepped run writes nothing back before its
-  # end, so the nets of that pin's cell lose their wires in the input
-  # database, which is written again, and the stage ends with the error, to
-  # be run again on the same input.
+  # Should the router still stop with DRT-1231 (a pin with no access point
+  # in a window; before the cut points above were unwired, four runs on the
+  # top from pass 7 of the a9085bd build stopped so, runs/top_closure.rst),
+  # the nets of that pin's cell lose their wires in the input database,
+  # which is written again, and the stage ends with the error, to be run
+  # again on the same input, since a stepped run writes nothing before its
+  # end.
   proc step {args} {
     global block input
     if {![catch {drt::step_dr {*}$args} message]} {
@@ -125,6 +137,7 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
   }
   step 7 0 3 8 0 8 0.950 3 1
   puts "route: incremental pass, [detailed_route_num_drvs] violations"
+  set done $last
   set schedule [route_schedule]
   # passes 1 and 2 route every net from its guides, so a run on from pass 0
   # or 1 goes on with pass 3
@@ -134,12 +147,16 @@ if {[regexp {drt_iter([0-9]+)\.odb$} $input -> last]} {
     }
     step {*}[lindex $schedule $pass]
     puts "route: pass $pass, [detailed_route_num_drvs] violations"
+    set done $pass
     if {[file exists $passes/stop]} {
       puts "route: stopped after pass $pass ($passes/stop)"
       break
     }
   }
   drt::step_end
+  # the stepped router writes no database of its own passes, so the last
+  # pass's is kept before fill, for a later run to go on from it
+  write_db $passes/drt_iter$done.odb
 } else {
   # each pass from the second on also writes its violations' report
   # (route.drc.rpt-N.rpt, N the router's count of its passes in this run), so
