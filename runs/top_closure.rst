@@ -601,3 +601,62 @@ on a routed database, now take those nets' wires off before the router
 starts (``flow/scripts/cut_points.tcl``), so that they are routed afresh.
 The script was seen to fail on a database without wires (the top's global
 route database).
+
+Routing on from pass 7 with the cut points unwired
+--------------------------------------------------
+
+The route stage of ``a3e8565`` (the cut-point unwiring inline in
+``route.tcl``, as ``cut_points.tcl`` now has it) was run on from pass 7's
+database as written, with 12 threads, in the folder of the ``a9085bd``
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Violations after it
+   * - cut points: 159 nets unwired
+     - 1
+     -
+   * - pin access
+     - 9
+     -
+   * - incremental pass
+     - 50.3
+     - 1,754
+   * - pass 8
+     - 101.8
+     - 575
+
+Neither pass stopped with DRT-1231, where each of the four runs before had
+stopped within its first two passes. Pass 8's violations by rule and layer
+(router's table): metal spacing 189 (70 on M2, 52 on M4, 47 on M3),
+end-of-line keep-out 176, shorts 109, cut spacing 40 (V3 to V6), end of
+line 35, rechecks 26. Its report puts 477 of the 575 in one 10 by 10 um
+square, x 340 to 350 um and y 180 to 190 um, near the north edge where
+ports 6 and 7 meet, and 42 more in the square east of it; 313 of the 575
+name a clock net. That square holds 323 cells at 68.6% of its area: 89 of
+the packer's slot registers (``SDFHx1``), 24 of its slot clock gates
+(``ICGx2``), 45 buffers of those gates' trees and 39 balance buffers of
+core_clk (50 of the square's cells are ``BUFx12f``); 61 slots have cells
+there. The tree
+builder gives the top levels of every tree a rule of twice the spacing,
+each gate's own tree included: 377 nets on this top, 364 of them below a
+clock gate, 265 of those under 20 um and 184 under 5 um. 135 such nets
+have their pins' centre in the 25 by 14 um around the square, and the nets
+that the square's violations name most are those gates' trees:
+``clknet_0_u_packer.g_slot[*].u_slot.gated_clk`` 165 times,
+``clknet_1_0__leaf_...`` 59 times, the gated clocks themselves 49 times,
+and the rails 43 times.
+
+On nets of a few um, twice the spacing buys nothing against coupling, and
+there it takes the tracks that the router lacks. The top now keeps the
+rule on its trunk only (``flow/scripts/clock_ndr.tcl``, setting
+``gated_tree_ndr 0`` in the top's settings): its tree stage takes the rule
+off every net below a clock gate, and the route stage, routing on from a
+database built before, does the same and routes those nets afresh. On
+pass 7's database that is 364 nets, leaving 13 with the rule (``core_clock``,
+``bus_clock``, their roots, the two halves of ``core_clock_regs`` and the
+five delay nets ahead of the partitions' trunk). The partition keeps the
+rule as built.
