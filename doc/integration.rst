@@ -567,10 +567,12 @@ measures stands as a row of the sign-off's pending list.
      - 29,739 violations after the recorded top's one pass, and 224 after
        six passes of a later run on the same global routes, which was not
        finished; on the rebuilt partition 404 after six passes, not
-       finished, and 583 after eight passes of the ``a9085bd`` build, whose
-       route, run on from that pass's database, stopped four times with
-       the router's DRT-1231 at scan flops that those passes had routed
-       (run record "Top closure on the rebuilt partition")
+       finished, and 583 after eight passes of the ``a9085bd`` build;
+       run on from that pass's database with the router's own cuts on
+       pins routed afresh (four earlier runs on had stopped with DRT-1231
+       there), 575 after pass 8 and 398 after pass 9, 368 of them in one
+       10 um square at the packer's slot clock gates; not finished (run
+       record "Top closure on the rebuilt partition")
      - 0
    * - top DRC and LVS
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts

@@ -628,9 +628,18 @@ build:
    * - pass 8
      - 101.8
      - 575
+   * - pass 9
+     - 60.3
+     - 398
 
-Neither pass stopped with DRT-1231, where each of the four runs before had
-stopped within its first two passes. Pass 8's violations by rule and layer
+No pass stopped with DRT-1231, where each of the four runs before had
+stopped within its first two passes. The stop file, made during pass 9,
+ended the run after it (3 hours 41 minutes in all). In passes 8 and 9 the
+last tenth of the windows took 27.9 and 27.1 minutes. The stage's database
+after pass 9 with its fill removed (``remove_fillers``; 62,396 cells, as
+pass 7's database holds) is the input of the next run, as
+``route_passes/drt_iter9.odb``; the route stage now writes that database
+itself when a stepped run ends. Pass 8's violations by rule and layer
 (router's table): metal spacing 189 (70 on M2, 52 on M4, 47 on M3),
 end-of-line keep-out 176, shorts 109, cut spacing 40 (V3 to V6), end of
 line 35, rechecks 26. Its report puts 477 of the 575 in one 10 by 10 um
@@ -659,4 +668,12 @@ database built before, does the same and routes those nets afresh. On
 pass 7's database that is 364 nets, leaving 13 with the rule (``core_clock``,
 ``bus_clock``, their roots, the two halves of ``core_clock_regs`` and the
 five delay nets ahead of the partitions' trunk). The partition keeps the
-rule as built.
+rule as built. The tree stage with the change, run on the ``a9085bd``
+build's placement with the scripts of ``6db6edd``, took the rule off the
+same 364 nets; its global routes have no overflow, as before (28.41%
+against 28.45% of the resources used), with core_clk -28.1 ps setup and
+-36.1 ps hold on them (-32.6 and -38.2 ps in the build), which is not a
+route.
+
+Pass 9's report holds 398 violations, 368 of them in the same square and
+13 in the one north of it; 217 name a clock net.
