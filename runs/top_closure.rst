@@ -672,8 +672,9 @@ rule as built. The tree stage with the change, run on the ``a9085bd``
 build's placement with the scripts of ``6db6edd``, took the rule off the
 same 364 nets; its global routes have no overflow, as before (28.41%
 against 28.45% of the resources used), with core_clk -28.1 ps setup and
--36.1 ps hold on them (-32.6 and -38.2 ps in the build), which is not a
-route.
+-36.1 ps hold on them (the build read -32.6 and -38.2 ps with the
+scripts of ``a9085bd``, whose hold repair differs from these in its
+derate on the partitions' views). No route was run on it.
 
 Pass 9's report holds 398 violations, 368 of them in the same square and
 13 in the one north of it; 217 name a clock net.
