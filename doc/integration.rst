@@ -571,7 +571,9 @@ measures stands as a row of the sign-off's pending list.
        run on from that pass's database with the router's own cuts on
        pins routed afresh (four earlier runs on had stopped with DRT-1231
        there), 575 after pass 8 and 398 after pass 9, 368 of them in one
-       10 um square at the packer's slot clock gates; not finished (run
+       10 um square at the packer's slot clock gates, and 332 after pass 10
+       with the clock trees' double spacing kept to the trunk; not
+       finished (run
        record "Top closure on the rebuilt partition")
      - 0
    * - top DRC and LVS

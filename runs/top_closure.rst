@@ -678,3 +678,37 @@ derate on the partitions' views). No route was run on it.
 
 Pass 9's report holds 398 violations, 368 of them in the same square and
 13 in the one north of it; 217 name a clock net.
+
+Routing on from pass 9 with the trunk-only rule
+-----------------------------------------------
+
+The route stage of ``6db6edd`` was run on from pass 9's database
+(``route_passes/drt_iter9.odb`` above), 12 threads, same folder, with the
+stop file made during pass 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Violations after it
+   * - cut points: 109 nets unwired; clock rule: 364 nets off the rule,
+       all unwired
+     - 2
+     -
+   * - incremental pass
+     - 27.1
+     - 1,321 (213 shorts and 231 end-of-line keep-outs on M4)
+   * - pass 10
+     - 31.6
+     - 332
+
+Pass 10 took half the time of pass 9 with the same schedule row type, and
+left 332 violations against pass 9's 398. Their report puts 73 in the
+square of before (368 after pass 9) and 51, 30 and 26 in the squares
+east and west of it, along the same band (y 180 to 190 um); by rule, 141
+are shorts on M4, 43 cut spacing on V3 and V4, 35 end-of-line keep-outs
+on M4; 243 name a clock net, and the slot gates' tree roots
+(``clknet_0_u_packer.g_slot[*].u_slot.gated_clk``) 136 times, so the
+rerouted tree nets have not yet settled. The stage wrote pass 10's
+database (``route_passes/drt_iter10.odb``, before fill) for the next run on.

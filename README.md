@@ -52,8 +52,8 @@ through its incremental pass (1,754 violations), pass 8 (575) and pass 9
 (398) without a stop. Of pass 8's violations, 477 sat in one 10 um square
 where the packer's slot clock gates and their trees' roots crowd, 135 nets
 there with the tree builder's rule of twice the spacing; the top now keeps
-that rule on its trunk only, and a run on from pass 9 with it is the next
-step (`runs/top_closure.rst`). The database after pass 3, taken
+that rule on its trunk only, and the run on from pass 9 with it left 332
+after pass 10, in 32 minutes against pass 9's 60 (`runs/top_closure.rst`). The database after pass 3, taken
 through the stages after the route, reads core_clk setup -37.3 ps and hold
 -30.7 ps extracted after flavor swaps, and a core_clk skew of 108.5 ps
 across the levels (`runs/top_closure.rst`). Repair after routing is a stage
@@ -114,7 +114,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps (recorded top); 398.9 to 507.3 ps over 25,490 sinks, skew 108.5 ps on the database after route pass 3 of the `a9085bd` build | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461, 1,309, 838, 664, 637 and 583 after passes 0 to 7 (37 to 56 minutes each), stopped in pass 8; four runs on from pass 7 in the stepped mode stopped with DRT-1231 at scan flops that those passes had routed; with the router's cuts on pins routed afresh first, the run on from pass 7 reached 1,754 after its incremental pass, 575 after pass 8 (102 minutes) and 398 after pass 9 (60 minutes), 368 of them in one 10 um square at the packer's slot clock gates | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
+| Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461, 1,309, 838, 664, 637 and 583 after passes 0 to 7 (37 to 56 minutes each), stopped in pass 8; four runs on from pass 7 in the stepped mode stopped with DRT-1231 at scan flops that those passes had routed; with the router's cuts on pins routed afresh first, the run on from pass 7 reached 1,754 after its incremental pass, 575 after pass 8 (102 minutes) and 398 after pass 9 (60 minutes), 368 of them in one 10 um square at the packer's slot clock gates; with the double spacing rule then kept to the clock trunk, pass 10 left 332 (32 minutes) | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
 | Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) on the recorded top; -37.3 ps (15) / -30.7 ps (89) in the flow's extraction of the database after route pass 3 of the `a9085bd` build, after 163 flavor swaps | `signoff run` permuter, slack; swap stage | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
@@ -184,8 +184,10 @@ Open (each failing check is a row of `signoff/pending`):
   the packer's slot clock gates sit together with the double-spaced roots
   of their trees. Those passes took 102 and 60 minutes, 28 and 27 of them
   in their last tenth of windows. The top now keeps the double spacing on its
-  trunk only; the run on from pass 9 with that change had not ended when
-  this was written (`runs/top_closure.rst`). A full top route still takes
+  trunk only; run on from pass 9 with that change, its pass 10 took 32
+  minutes and left 332 violations, 73 in that square and most of the rest
+  in the band beside it, on the rerouted tree nets, and the route had not
+  ended when this was written (`runs/top_closure.rst`). A full top route still takes
   more than one session's working time.
 - Top utilization and die area: 46.4% at the start against the
   specification's 56% and 75,874 um2 against the 71,500 um2 goal, since the
