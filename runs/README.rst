@@ -618,6 +618,33 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - runs 1 and 2: DRT-1231 in the incremental pass (21 and 40 minutes in); run 3 (1,546 nets unwired first): 5,969 after the incremental pass, DRT-1231 in pass 8; run 4 (15 nets unwired first): 1,342 after the incremental pass, DRT-1231 in pass 8 at 40%
      - each stop at a scan flop routed by passes 0 to 7 (``top_closure.rst``, "Routing on from pass 7 of the top")
+   * - the top's route on from pass 7 of the a9085bd build with the router's cuts on pins unwired first, stepped mode, 12 threads
+     - route script of a3e8565
+     - permuter
+     - detailed route, incremental pass and passes 8 and 9, ended by the stop file; pass 9's database kept
+     - not read
+     - not read
+     - 0
+     - 159 nets unwired; 1,754 after the incremental pass (50 minutes), 575 after pass 8 (102), 398 after pass 9 (60); no DRT-1231
+     - 477 of pass 8's and 368 of pass 9's violations in one 10 um square at the packer's slot clock gates (``top_closure.rst``, "Routing on from pass 7 with the cut points unwired")
+   * - the top's tree stage with the double spacing rule kept to the clock trunk, to global routing
+     - scripts of 6db6edd on the a9085bd build's placement, four threads
+     - permuter
+     - global route
+     - core_clk -28.1 / -641.8 on the global routes
+     - -36.1
+     - 0 (28.41% of the resources used)
+     - not run
+     - 364 nets off the rule, 13 keep it; not routed
+   * - the top's route on from pass 9 with the trunk-only rule, stepped mode, 12 threads
+     - scripts of 6db6edd
+     - permuter
+     - detailed route, incremental pass and pass 10, ended by the stop file; pass 10's database written by the stage
+     - not read
+     - not read
+     - 0
+     - 109 cut-point nets and 364 clock nets unwired; 1,321 after the incremental pass (27 minutes), 332 after pass 10 (32)
+     - 73 of pass 10's violations left in the slot-gate square (368 after pass 9) (``top_closure.rst``, "Routing on from pass 9 with the trunk-only rule")
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.
