@@ -28,7 +28,7 @@ Outline
    * - die of ``permuter``
      - 387.072 x 196.02 um, origin at the south-west corner
    * - partition ``u_port{p}``
-     - 48.384 x 129.60 um at (48.384 p, 0.54) um, orientation R0
+     - 48.384 x 130.14 um at (48.384 p, 0.54) um, orientation R0
    * - landing pair of port p
      - two fakeregfile_64x64 (8.36 x 28.0 um) from y = 148.848 to 176.848 um,
        back to back at x = 48.384 p + 36.288 um
@@ -259,7 +259,9 @@ core period from the pin, with no hold check. ``hresetn`` is released on an
 At power-up the chip asserts ``core_rst_n`` with every functional clock
 running, for at least the plan's minimum length. While the core is in reset
 the block drives every ``p{p}_link_rst_req`` high, and the PHY must answer by
-resetting both ends of each link through ``p{p}_link_rst_n``. The chip
+resetting both ends of each link through ``p{p}_link_rst_n``. The PHY
+begins its answer to ``p{p}_link_rst_req`` before the request falls. A link
+reset that begins while the core is in reset does not fail batch 0. The chip
 needs no sequence of its own between the core and link resets.
 After a core reset the routing list is not accepted until software has
 written ``CTRL.APPLY`` (plan, section "Batches"). ``hresetn`` is independent

@@ -96,7 +96,8 @@ high.
      - out
      - 1
      - hclk
-     - interrupt, high while any enabled IRQ_STATUS bit is set
+     - interrupt, high from one hclk cycle after an enabled IRQ_STATUS bit
+       is set until one cycle after none is
    * - ``p{p}_tx_clk``
      - in
      - 1
@@ -144,8 +145,9 @@ Registers
 
 The AHB-Lite slave decodes ``haddr[11:0]`` and ignores the rest. Only word
 accesses (``hsize`` = 2) at word addresses are served. Any other access, an
-access to an address not listed, and a read of a core register while the core
-is in reset get a two-cycle ERROR response and change nothing. ``hburst`` and
+access to an address not listed, a write to a read-only register and a read of
+a core register while the core is in reset get a two-cycle ERROR response and
+change nothing. ``hburst`` and
 ``hprot`` are ignored. Configuration registers answer with no wait state;
 core registers insert wait states while the value is fetched from
 ``core_clk``.
@@ -162,7 +164,8 @@ core registers insert wait states while the value is fetched from
      - ID
      - RW
      - 0
-     - 3:0 chiplet ID. A write above 8 is ignored.
+     - 3:0 chiplet ID. Bits 31:4 of a write are ignored, and a write whose
+       bits 3:0 are above 8 is ignored.
    * - 0x004
      - CTRL
      - RW
@@ -218,14 +221,21 @@ core registers insert wait states while the value is fetched from
      - EXPECTED_FRAMES
      - R (core)
      - 0
-     - 25:0 remote frames expected in this batch
+     - 25:0 remote frames expected by the last exchange
    * - 0x1C8
      - RECEIVED_FRAMES
      - R (core)
      - 0
-     - 25:0 remote frames released at the write ports in this batch
+     - 25:0 remote frames of the last exchange released at the write ports
 
-STATUS bits 9 to 14 are cleared when the next batch starts counting.
+BATCH_DONE and its interrupt mark the end of every batch, one that failed
+too. STATUS bits 9 to 14 are cleared when the first beat of the next routing
+list is taken.
+
+An exchange ends when this chiplet has sent OFFSETS to every source, before
+RECV_DONE is set. EXPECTED_FRAMES and RECEIVED_FRAMES belong to the last
+exchange: RECEIVED_FRAMES restarts at 0 when an exchange starts, and both hold
+their values from the batch's end until the next exchange.
 LOCAL_OFFSET, EXPERT_BASE and EXPERT_TOTAL are undefined after an exchange
 that a batch error cuts short, and hold the next completed exchange's values
 once it ends.
@@ -254,7 +264,10 @@ Where requests meet
      - One apply, taken when the current batch ends.
    * - ``hresetn`` during a batch
      - Registers return to reset values; the core's copy, the batch and
-       any pending apply already passed to the core are unchanged.
+       any pending apply already passed to the core are unchanged. An APPLY
+       passes to the core in the hclk cycle after its write; an ``hresetn``
+       in that cycle drops it, and CTRL then reads 0. An apply carries the
+       ID that the register held when APPLY was written.
    * - IRQ_STATUS write-one-to-clear in the cycle an event sets the bit
      - The bit stays set.
    * - A control frame and a data frame ready for one frame slot

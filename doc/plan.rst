@@ -118,14 +118,16 @@ Rows arrive on two 128-bit lanes. Lane 0 carries the rows of the even tokens
 order, so that a batch of T tokens has ceil(T/2) rows on lane 0 and floor(T/2)
 on lane 1. Every token of the list has one row, even one with no remote copy.
 A row is 256 beats. Its first beat's ``tuser`` gives the token's IDs (A in
-bits 7:0 and B in 15:8); ``tuser`` of later beats is ignored. ``tlast`` must
+bits 7:0 and B in 15:8) and must repeat the IDs of the token's routing-list
+entry. ``tuser`` of later beats is ignored. ``tlast`` must
 be set on beat 255 exactly; the packer counts beats itself and sets
 ``STATUS.ROW_LENGTH`` where ``tlast`` differs.
 
 Each copy of a row goes to one expert. A copy to this chiplet, or to an
 invalid ID, is not sent. The packer takes row starts in token order: lane 1
 starts row n only after lane 0 has started row n, and lane 0 starts row n+1
-only after lane 1 has started row n. At each row start it numbers each remote
+only after lane 1 has started row n. A lane takes up to five beats of a row
+before that row starts. At each row start the packer numbers each remote
 copy with the slot of its expert, the count of earlier copies of this batch to
 the same chiplet and expert. Slots therefore follow routing-list order
 whatever the link stalls are. The copy's frame address is
@@ -167,11 +169,13 @@ Batch errors
 
 A batch ends in error when any port's link is reset during it, when a port
 detects a CRC or framing error, or when an ABORT control frame of the current
-tag arrives. The offset controller then:
+tag arrives. A link reset fails the batch in which the core first sees the
+link go down, and no other. The offset controller then:
 
 1. sets ``STATUS.BATCH_ERROR`` and its interrupt;
-2. sends ABORT with the current tag on every port whose link is up and whose
-   control credit allows, so that every chiplet of the package ends the batch
+2. sends ABORT with the current tag on every port whose link is up, or comes
+   up before the batch ends, once its control credit allows, so that every
+   chiplet of the package ends the batch
    with an error and none waits for offsets that will never come;
 3. stops opening new copies: rows in progress finish on the ports that are
    still up, and every later row of the batch is taken from its lane and
@@ -299,8 +303,10 @@ scrambling and checked after descrambling.
 Receiving
 ~~~~~~~~~
 
-The receiver is aligned by frame start. After a link reset it discards words
-until the first word with frame start set, which is word 0. From then a frame
+The receiver is aligned by frame start. After ``p{p}_link_rst_n`` rises, the
+receiver takes words from the third rx_fclk edge on, so a peer sends only idle
+frames before then. It discards words until the first word with frame start
+set, which is word 0. From then a frame
 start must appear exactly every eight words. A frame start in another word or
 missing in word 0 is a framing error, treated as a CRC error. The receiver
 folds one word into the CRC each link cycle and has the verdict one link cycle
@@ -315,8 +321,9 @@ A data frame's flits are written into the landing buffer as they arrive, and
 the frame is released to the write port only once its CRC has checked. A frame
 that fails its CRC never leaves the landing buffer. The port counts the error,
 raises its interrupt and drops every later frame until its link reset, so its
-credits stop. A control frame is placed in the control mailbox only if its CRC
-checks.
+credits stop. A stopped receiver still checks every frame. Each error counts
+in PORT_STATUS, raises the interrupt and fails the batch then running. A
+control frame is placed in the control mailbox only if its CRC checks.
 
 Credits
 ~~~~~~~
@@ -409,7 +416,9 @@ other flop resets synchronously from its domain's synchronized reset, so it
 maps to a scan flop. A port's domains are held in reset while either of them
 is asserted, so both sides of every FIFO between two of its domains are reset
 together. ``p{p}_link_rst_req`` is high from ``core_rst_n`` falling until the
-core leaves reset, and the PHY then resets both ends of every link.
+core leaves reset, and the PHY resets both ends of every link. The PHY begins
+its answer to ``p{p}_link_rst_req`` before the request falls. A link reset
+that begins while the core is in reset does not fail batch 0.
 
 A link reset alone, synchronized into core_clk, also resets that port's
 landing buffer (frames, frame table and release count), its control mailbox
@@ -650,13 +659,13 @@ partitions that abut in a row along the south edge.
      - Partition
      - Top
    * - cells after the scan swap
-     - 3,201 um2
+     - 3,209 um2
      - 8,178 um2 (48,165 cells)
    * - macros
      - 562 um2 (2 x 8.36 x 33.6 um)
      - 3,745 um2 (16 x 8.36 x 28.0 um)
    * - area needed at the target utilization
-     - 6,068 um2 at 62%
+     - 6,082 um2 at 62%
      - 21,291 um2 at 56%
 
 The width was fixed at the first synthesis of the top, whose 68,849 cells
@@ -665,8 +674,9 @@ about 74,900 um2 at 2:1 gave a width of 387 um, so each partition is one
 eighth of it, 112 x 0.432 = 48.384 um wide. The pitch of 0.432 um is a
 multiple of both the placement site (0.054 um) and the M5 track pitch
 (0.048 um), so every copy lands on the same tracks. The partition's
-height follows from its area at 62%: its core is 47.304 x 128.52 um and its
-die 48.384 x 129.60 um. The top's strip above the partitions takes the rest
+height follows from its area at 62%, rounded up to an even number of rows:
+its core is 47.304 x 129.06 um and its die 48.384 x 130.14 um. The top's
+strip above the partitions takes the rest
 of the top's area. With the frozen RTL the top needs 21,291 um2 at 56%, which
 gives a strip of 54.54 um and a die of 387.072 x 184.68 um (71,484 um2,
 within the specification's die-area goal of 71,500 um2), about 2.1:1. That
