@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all signoff test model-test cases-check bench bench-misses rx-latency tx-proof early-link_port early-permuter model bumps handoff
+.PHONY: all signoff test model-test cases-check bench reset-sweep rx-latency tx-proof early-link_port early-permuter model bumps handoff \
+  reset-fanout
 
 # hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC they were timed with
 all: final-link_port views-link_port final-permuter
@@ -48,6 +49,11 @@ early-link_port: $(FLOW_BUILD)/link_port/global_place.odb
 early-permuter: $(FLOW_BUILD)/permuter/synth.v
 	signoff run signoff/permuter.toml --early $< --out build/signoff/permuter.early
 
+# where each reset synchronizer's output goes in the top's synthesized netlist, outside CI;
+# it fails on a register that takes an output without being reset by it
+reset-fanout: $(FLOW_BUILD)/permuter/synth.v
+	$(PYTHON) scripts/reset_fanout.py $<
+
 # the top's bump feed points for the IR check, from its grid database, written into the sign-off configuration
 bumps: $(FLOW_BUILD)/permuter/pdn.odb
 	openroad -python -no_splash scripts/bumps.py $< --toml signoff/permuter.toml
@@ -69,21 +75,22 @@ rx-latency:
 	grep -qx "BENCH PASS" build/rx_latency.out
 	! grep -q "BENCH FAIL\|%Error\|Assertion failed" build/rx_latency.out
 
-# listed misses of the bench (tb/pending): each case still fails, and its errors are printed
-bench_miss_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+# the reset sweep over seeds 1 to 100, outside CI; every seed must pass
+sweep_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   tests/kit_cells.v tb/tb_pkg.sv tb/link_peer.sv tb/permuter_tb.sv
-bench_misses := "+test=reset_sweep +seed=15" "+test=reset_sweep +seed=21"
+sweep_seeds := $(shell seq 1 100)
 
-bench-misses:
-	rm -rf build/bench_misses
+reset-sweep:
+	rm -rf build/sweep
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-ZERODLY --top-module permuter_tb -j 4 --Mdir build/bench_misses -o permuter_tb $(bench_miss_files) \
-	  > build/bench_misses.log 2>&1 || { tail -20 build/bench_misses.log; exit 1; }
-	@for run in $(bench_misses); do \
-	  echo "== $$run"; \
-	  build/bench_misses/permuter_tb $$run > build/bench_misses.out 2>&1; \
-	  grep -E "ERROR|FAIL|PASS" build/bench_misses.out | head -20; \
-	done
+	  -Wno-ZERODLY --top-module permuter_tb -j 4 --Mdir build/sweep -o permuter_tb $(sweep_files) \
+	  > build/sweep.log 2>&1 || { tail -20 build/sweep.log; exit 1; }
+	@printf '%s\n' $(sweep_seeds) | xargs -P 4 -I{} sh -c \
+	  'build/sweep/permuter_tb +test=reset_sweep +seed={} > build/sweep/seed{}.out 2>&1; \
+	   grep -q "^BENCH PASS" build/sweep/seed{}.out || echo "seed {} failed"' > build/sweep/failed.txt
+	@cat build/sweep/failed.txt
+	@failed=$$(wc -l < build/sweep/failed.txt); echo "reset sweep: $$((100 - failed)) of 100 seeds pass"; \
+	  test $$failed -eq 0
 
 # the TX launch holds each word for a full tx_clk period, which the multicycle
 # from tx_clk to tx_fclk rests on; a faulted copy must fail

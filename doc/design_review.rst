@@ -130,7 +130,8 @@ it. Bench runs are named by their plusargs.
        taken.
      - function
      - The write-port output register is kept out of the link reset; an
-       offered flit stays until taken and the frames behind it are dropped.
+       offered flit, or one loaded at the reset's first core_clk edge, stays
+       until taken and the frames behind it are dropped.
      - ``test=resets`` (stable valid across a link reset)
    * - A flit kept on offer across a link reset still held an address that
        the next batch's OFFSETS handed out again.

@@ -265,8 +265,9 @@ reset that begins while the core is in reset does not fail batch 0. The chip
 needs no sequence of its own between the core and link resets.
 After a core reset the routing list is not accepted until software has
 written ``CTRL.APPLY`` (plan, section "Batches"). ``hresetn`` is independent
-of the others. While the core is in reset, AHB reads of core registers end
-with an ERROR response (interface, section "Registers"). A link reset may
+of the others. While the core is in reset, AHB reads of core registers and
+writes of CTRL end with an ERROR response (interface, section "Registers"),
+so software applies again once the core is up. A link reset may
 come from the PHY at any time, and it ends a running batch in error (plan,
 section "Batch errors").
 
@@ -612,13 +613,6 @@ measures stands as a row of the sign-off's pending list.
        still holds the earlier partition; the top on the rebuilt partition
        has not finished its route
      - both levels routed and signed off from the current RTL
-   * - bench reset sweep
-     - ``+test=reset_sweep`` fails with seeds 15, 16 and 21: the offset
-       controller ends a failed batch in the cycle that a link goes down,
-       and that link's reset fails the next batch too (run record "Reset
-       sweep: one link reset failing two batches"); the RTL change that
-       mends it is not applied
-     - pass
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
        each hidden at the ports by the lines that the run record "Mutant

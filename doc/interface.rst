@@ -145,9 +145,14 @@ Registers
 
 The AHB-Lite slave decodes ``haddr[11:0]`` and ignores the rest. Only word
 accesses (``hsize`` = 2) at word addresses are served. Any other access, an
-access to an address not listed, a write to a read-only register and a read of
-a core register while the core is in reset get a two-cycle ERROR response and
-change nothing. ``hburst`` and
+access to an address not listed, a write to a read-only register, and a write
+of CTRL or a read of a core register while the core is in reset get a
+two-cycle ERROR response and change nothing. The core counts as in reset for
+these accesses while ``core_rst_n`` is low and up to the third hclk rising edge
+after it rises, so an access whose address phase is sampled at that edge or
+earlier is refused and one sampled at the fourth edge is served. The count is
+one edge more when the rise falls in the setup window of the first
+synchronizer stage. ``hburst`` and
 ``hprot`` are ignored. Configuration registers answer with no wait state;
 core registers insert wait states while the value is fetched from
 ``core_clk``.
@@ -277,8 +282,9 @@ Where requests meet
      - The ABORT takes the credit when it returns, and the waiting frame is
        never sent.
    * - Link reset of port p while ``wr{p}_valid`` is high
-     - The flit stays on offer until taken; later frames of the port are
-       discarded.
+     - The flit stays on offer until taken, and later frames of the port
+       are discarded. A flit loaded at the first core_clk edge after
+       ``p{p}_link_rst_n`` falls is offered in the same way.
    * - Link reset of port p while a lane writes a row there
      - The rest of that copy is dropped; the lane continues with its other
        copy; the batch ends in error.

@@ -413,9 +413,13 @@ Resets
 ``core_rst_n`` and each ``p{p}_link_rst_n`` are asserted asynchronously and
 released through a reset synchronizer in each domain that they clear; every
 other flop resets synchronously from its domain's synchronized reset, so it
-maps to a scan flop. A port's domains are held in reset while either of them
-is asserted, so both sides of every FIFO between two of its domains are reset
-together. ``p{p}_link_rst_req`` is high from ``core_rst_n`` falling until the
+maps to a scan flop. Registers that are not cleared by a synchronized reset
+take it only through a register of their own clock, so that all of them see
+the reset at one edge. The AHB-Lite slave sees the core reset through one
+such flop, and each port's landing buffer and control stage see the link
+reset through the port's registered link state. A port's domains are held in
+reset while either of them is asserted, so both sides of every FIFO between
+two of its domains are reset together. ``p{p}_link_rst_req`` is high from ``core_rst_n`` falling until the
 core leaves reset, and the PHY resets both ends of every link. The PHY begins
 its answer to ``p{p}_link_rst_req`` before the request falls. A link reset
 that begins while the core is in reset does not fail batch 0.
@@ -425,7 +429,8 @@ landing buffer (frames, frame table and release count), its control mailbox
 and toggle, its offset table and descriptors, and the packer's state for the
 port, which drops the rest of any row that it was writing there. Each of the
 port's write-port output registers is kept out of the link reset: a flit on
-offer stays on offer until it is taken, and the frames behind it are
+offer, or loaded at the first core_clk edge after ``p{p}_link_rst_n``
+falls, stays on offer until it is taken, and the frames behind it are
 discarded. A link reset during a batch ends the batch in error.
 
 ``hresetn`` is used directly as the synchronous reset of the AHB-Lite slave.
@@ -433,7 +438,8 @@ It returns the registers to their reset values and changes nothing in the
 core. An access in the first cycle after ``hresetn`` rises is served.
 
 No port accepts a transfer while the logic behind it is in reset. While the
-core is in reset, AHB reads of core status return an ERROR response.
+core is in reset, AHB reads of core status and writes of CTRL return an ERROR
+response (interface, section "Registers", gives the hclk edges).
 
 Modes
 ~~~~~

@@ -42,6 +42,14 @@ module ahb_regs
     STATE_CORE_DONE
   } state_t;
 
+  // core_up clears at any time against hclk, so it is taken through one flop to let every
+  // register here see the core reset at the same edge
+  logic core_running;
+
+  always_ff @(posedge hclk) begin
+    core_running <= core_up;
+  end
+
   // crossings from core_clk, which reset with the core alone, as do their partners here
   logic done_sync;
   logic apply_ack_sync;
@@ -50,28 +58,28 @@ module ahb_regs
 
   sync_bit u_done_sync (
     .clk(hclk),
-    .rst_n(core_up),
+    .rst_n(core_running),
     .d(read_done),
     .q(done_sync)
   );
 
   sync_bit u_apply_ack_sync (
     .clk(hclk),
-    .rst_n(core_up),
+    .rst_n(core_running),
     .d(apply_ack),
     .q(apply_ack_sync)
   );
 
   sync_bus #(.WIDTH(32)) u_data_sync (
     .clk(hclk),
-    .rst_n(core_up),
+    .rst_n(core_running),
     .d(read_data),
     .q(data_sync)
   );
 
   sync_bus #(.WIDTH(5)) u_event_sync (
     .clk(hclk),
-    .rst_n(core_up),
+    .rst_n(core_running),
     .d(event_toggle),
     .q(event_sync)
   );
@@ -97,9 +105,10 @@ module ahb_regs
     end
   end
 
-  // core registers are read only, and unreachable while the core is in reset
+  // core registers are read only, and they and CTRL writes are refused while the core is in reset
   assign access_bad = hsize != 3'b010 || haddr[1:0] != 2'b00 || !(word_config || word_core) ||
-                      (word_core && (hwrite || !core_up));
+                      (word_core && (hwrite || !core_running)) ||
+                      (word == WORD_CTRL && hwrite && !core_running);
 
   state_t state;
   logic data_write;
@@ -122,21 +131,21 @@ module ahb_regs
           state <= STATE_ERROR_END;
         end
         STATE_CORE_START: begin
-          if (!core_up) begin
+          if (!core_running) begin
             state <= STATE_ERROR;
           end else if (done_sync == read_request) begin
             state <= STATE_CORE_REQUEST;
           end
         end
         STATE_CORE_REQUEST: begin
-          if (core_up) begin
+          if (core_running) begin
             state <= STATE_CORE_WAIT;
           end else begin
             state <= STATE_ERROR;
           end
         end
         STATE_CORE_WAIT: begin
-          if (!core_up) begin
+          if (!core_running) begin
             state <= STATE_ERROR;
           end else if (done_sync == read_request) begin
             state <= STATE_CORE_CAPTURE;
@@ -144,7 +153,7 @@ module ahb_regs
         end
         STATE_CORE_CAPTURE: begin
           core_value <= data_sync;
-          if (core_up) begin
+          if (core_running) begin
             state <= STATE_CORE_DONE;
           end else begin
             state <= STATE_ERROR;
@@ -173,7 +182,7 @@ module ahb_regs
 
   // read request to the core
   always_ff @(posedge hclk) begin
-    if (!core_up) begin
+    if (!core_running) begin
       read_word <= '0;
       read_request <= 1'b0;
     end else if (state == STATE_CORE_START && hresetn) begin
@@ -224,7 +233,7 @@ module ahb_regs
 
   // the ID is held from the APPLY write until the core has fetched it
   always_ff @(posedge hclk) begin
-    if (!core_up) begin
+    if (!core_running) begin
       apply_id <= '0;
     end else if (data_write && data_word == WORD_CTRL && hwdata[0] && !apply_busy && hresetn) begin
       apply_id <= id;
@@ -232,7 +241,7 @@ module ahb_regs
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn || !core_up) begin
+    if (!hresetn || !core_running) begin
       apply_request <= 1'b0;
     end else if (apply_start) begin
       apply_request <= 1'b1;
@@ -242,7 +251,7 @@ module ahb_regs
   end
 
   always_ff @(posedge hclk) begin
-    if (!core_up) begin
+    if (!core_running) begin
       event_seen <= '0;
     end else begin
       event_seen <= event_sync;

@@ -85,7 +85,7 @@ module landing_buffer
 
   // wr_ready arrives late, so it only picks between two addresses prepared from
   // flops, and reading the held flit again leaves the macro output as it is
-  // the reset is asserted without a clock, so it also blocks the first edge's load
+  // port_rst_n comes from a flop, so it stops the load at the same edge as it clears held
   assign take = wr_valid && wr_ready;
   assign load = held && port_rst_n && (!wr_valid || take);
 

@@ -220,7 +220,7 @@ module offset_controller
   logic abort_next;
   logic abort_kept;
 
-  assign link_event = phase != PHASE_WAIT && (link_reset != '0 || crc_error != '0);
+  assign link_event = link_reset != '0 || crc_error != '0;
   assign error_set = ending ? link_event : !batch_error && (link_event || abort_seen || (abort_kept && first_beat));
 
   always_ff @(posedge clk) begin
@@ -251,11 +251,25 @@ module offset_controller
   logic drained_clean;
   logic drained_error;
   logic aborts_done;
+  logic [PORTS-1:0] link_up_before;
+  logic links_settled;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_before <= '0;
+    end else begin
+      link_up_before <= link_up;
+    end
+  end
+
+  // a failed batch waits while a link goes down, because the link_reset pulse comes a
+  // cycle after link_up falls and would otherwise fail the next batch
+  assign links_settled = (link_up_before & ~link_up) == '0 && link_reset == '0;
   assign drained_clean = send_idle == '1 && packer_idle;
   assign drained_error = (send_idle | ~link_up) == '1 && packer_idle;
   assign aborts_done = (abort_done | ~link_up) == '1 && pending == '0;
-  assign ending = phase == PHASE_END && (batch_error ? drained_error && aborts_done && heard == '1 : recv_done);
+  assign ending = phase == PHASE_END &&
+                  (batch_error ? drained_error && aborts_done && heard == '1 && links_settled : recv_done);
   assign count_enable = phase == PHASE_COUNT;
   assign tables_busy = phase == PHASE_EXCHANGE || phase == PHASE_ROWS;
 
@@ -727,7 +741,7 @@ module offset_controller
     .q(expected_frames)
   );
 
-  // remote frames released at the write ports since the responder started
+  // remote frames released at the write ports from the responder start to the batch end
   logic [3:0] release_sum;
   logic [3:0] release_count;
   logic [24:0] received;
@@ -740,13 +754,25 @@ module offset_controller
     .count(release_sum)
   );
 
+  // a failed batch can end with frames of its tag still to be released, up to this
+  // chiplet's next responder start, so they are left out
+  logic receiving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ending) begin
+      receiving <= 1'b0;
+    end else if (respond_start) begin
+      receiving <= 1'b1;
+    end
+  end
+
   // no frame is released while the responder starts, since every landing buffer is empty
   always_ff @(posedge clk) begin
     if (!rst_n || respond_start) begin
       release_count <= '0;
       received <= '0;
     end else begin
-      release_count <= release_sum;
+      release_count <= receiving ? release_sum : '0;
       received <= received + 25'(release_count);
     end
   end

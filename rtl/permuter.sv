@@ -502,10 +502,12 @@ module permuter
       .send_ready(send_ready[p])
     );
 
+    // the link reset arrives through link_up, which is registered, because frame_served takes
+    // it as data and is not cleared by it
     control_stage #(.PORT(p)) u_control (
       .clk(core_clock),
       .rst_n(core_reset_n),
-      .port_rst_n(port_reset_n[p]),
+      .port_rst_n(link_up[p]),
       .test_enable(scan_en),
       .frame_beat_valid(frame_beat_valid),
       .frame_beat(frame_beat),
@@ -996,10 +998,12 @@ module permuter
     .link_rst_req(p7_link_rst_req)
   );
 
+  // landing buffers also take the link reset through link_up, since the synchronizer output
+  // falls at any time against core_clk and could split the write-port output registers
   landing_buffer u_landing0 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[0]),
+    .port_rst_n(link_up[0]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[0]),
     .recv_data(recv_data[0]),
@@ -1017,7 +1021,7 @@ module permuter
   landing_buffer u_landing1 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[1]),
+    .port_rst_n(link_up[1]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[1]),
     .recv_data(recv_data[1]),
@@ -1035,7 +1039,7 @@ module permuter
   landing_buffer u_landing2 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[2]),
+    .port_rst_n(link_up[2]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[2]),
     .recv_data(recv_data[2]),
@@ -1053,7 +1057,7 @@ module permuter
   landing_buffer u_landing3 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[3]),
+    .port_rst_n(link_up[3]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[3]),
     .recv_data(recv_data[3]),
@@ -1071,7 +1075,7 @@ module permuter
   landing_buffer u_landing4 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[4]),
+    .port_rst_n(link_up[4]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[4]),
     .recv_data(recv_data[4]),
@@ -1089,7 +1093,7 @@ module permuter
   landing_buffer u_landing5 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[5]),
+    .port_rst_n(link_up[5]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[5]),
     .recv_data(recv_data[5]),
@@ -1107,7 +1111,7 @@ module permuter
   landing_buffer u_landing6 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[6]),
+    .port_rst_n(link_up[6]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[6]),
     .recv_data(recv_data[6]),
@@ -1125,7 +1129,7 @@ module permuter
   landing_buffer u_landing7 (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .port_rst_n(port_reset_n[7]),
+    .port_rst_n(link_up[7]),
     .test_enable(scan_en),
     .recv_valid(recv_valid[7]),
     .recv_data(recv_data[7]),

@@ -114,6 +114,7 @@ module link_peer (
   int send_expert;
   int send_slot;
   int send_frame;
+  real row_resume;
   logic [25:0] granted [EXPERTS];
 
   // receiving cursor over the permuter's rows to this chiplet, per batch
@@ -376,6 +377,9 @@ module link_peer (
       send_open = 0;
       return 0;
     end
+    if ($realtime < row_resume) begin
+      return 0;
+    end
     while (send_expert < EXPERTS && send_slot >= int'(count[send_batch][chiplet()][dut_id][send_expert])) begin
       send_expert++;
       send_slot = 0;
@@ -418,6 +422,9 @@ module link_peer (
     if (send_frame == ROW_FRAMES) begin
       send_frame = 0;
       send_slot++;
+      if (row_gap[me] > 0) begin
+        row_resume = $realtime + row_gap[me] + $urandom_range(row_gap[me]);
+      end
     end
   endfunction
 
@@ -875,6 +882,7 @@ module link_peer (
         void'(landing_due.pop_front());
         landing_count--;
         own_release = own_release + 1;
+        peer_released[me]++;
         next_release = rx_cycle + 7;
       end
 
@@ -901,6 +909,7 @@ module link_peer (
     in_reset = 0;
     send_open = 0;
     send_stop = 0;
+    row_resume = 0.0;
     launched = '0;
     control_parity = 0;
     word_index = 0;

@@ -377,7 +377,8 @@ module permuter_tb;
   int link_low_edges [PORTS];
 
   always @(posedge core_clk) begin
-    core_low_edges = (core_rst_n !== 1'b1) ? core_low_edges + 1 : 0;
+    // a reset that falls on this edge may or may not be seen by the flops at it
+    core_low_edges = (core_rst_n !== 1'b1 && !(core_low_edges == 0 && core_fell == $realtime)) ? core_low_edges + 1 : 0;
     /* verilator unroll_disable */
     for (int p = 0; p < PORTS; p++) begin
       link_low_edges[p] = (link_rst_n[p] !== 1'b1) ? link_low_edges[p] + 1 : 0;
@@ -397,7 +398,8 @@ module permuter_tb;
             && (wr_valid[p] !== 1'b1 || wr_addr[p] !== offered_addr[p] || wr_data[p] !== offered_data[p])) begin
           fail($sformatf("write port %0d withdrew or changed the flit on offer at 0x%08h", p, offered_addr[p]));
         end
-        if (!offered[p] && wr_valid[p] === 1'b1 && link_low_edges[p] > 1) begin
+        // a flit loaded at the first edge of a link reset is offered from the second
+        if (!offered[p] && wr_valid[p] === 1'b1 && link_low_edges[p] > 2) begin
           fail($sformatf("write port %0d offers a new flit at 0x%08h while its link is in reset (fell at %0.3f ns)", p,
                          wr_addr[p], link_fell[p]));
         end
@@ -998,6 +1000,7 @@ module permuter_tb;
     core_resets++;
     epoch_base = next_batch;
     restart_seq++;
+    core_fell = $realtime;
     core_rst_n = 1'b0;
     configured_seen = 0;
   endfunction
@@ -2833,6 +2836,392 @@ module permuter_tb;
     end
   endtask
 
+  // resets around the first apply and around the end of a failed batch
+
+  // each port's chiplet gets one copy, to an expert of its own, so COUNTS sent with another ID differ at every peer
+  function automatic void plan_ports(int b);
+    plan_clear(b);
+    plan_background(b, 1, 2);
+    /* verilator unroll_disable */
+    for (int t = 0; t < PORTS / 2; t++) begin
+      plan_token(b, expert_id(chiplet_of(2 * t), (2 * t) % EXPERTS),
+                 expert_id(chiplet_of(2 * t + 1), (2 * t + 1) % EXPERTS));
+    end
+    plan_finish(b);
+  endfunction
+
+  // core reset with a CTRL.APPLY write at its end. The address phase is sampled at the first hclk edge after
+  // core_rst_n rises for lead -1, and lead edges ahead of the last edge before the rise otherwise.
+  task automatic apply_across_core_reset(int next_batch, int lead, output int resp);
+    logic [31:0] ignored;
+    @(negedge core_clk);
+    #(0.1);
+    assert_core_reset(next_batch);
+    repeat (17) begin
+      @(posedge core_clk);
+    end
+    ahb_lock();
+    @(negedge hclk);
+    configured_seen = 1;
+    if (lead < 0) begin
+      #(0.2);
+      core_rst_n = 1'b1;
+      stream_abort = 0;
+      ahb_call(1, {20'h0, REG_CTRL}, 32'h1, 3'd2, 1, ignored, resp);
+    end else begin
+      fork
+        ahb_call(1, {20'h0, REG_CTRL}, 32'h1, 3'd2, 1, ignored, resp);
+        begin
+          repeat (lead + 1) begin
+            @(posedge hclk);
+          end
+          #(0.2);
+          core_rst_n = 1'b1;
+          stream_abort = 0;
+        end
+      join
+    end
+    ahb_unlock();
+  endtask
+
+  task automatic wait_apply_taken(string what);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    do begin
+      read_okay(REG_CTRL, data);
+      waited++;
+    end while (data[0] && waited < 100);
+    if (data[0]) begin
+      fail($sformatf("%s: CTRL.APPLY is never taken", what));
+    end
+  endtask
+
+  // a refused write changes nothing and software applies again; a write answered OKAY must be taken
+  task automatic apply_outcome(int resp, string what);
+    logic [31:0] data;
+    #20;
+    if (resp == RESP_ERROR) begin
+      note($sformatf("%s: APPLY refused with ERROR, applied again", what));
+      #200;
+      expect_register(REG_CTRL, 32'h1, 32'h0, $sformatf("%s: CTRL after the refused APPLY", what));
+      expect_register(REG_STATUS, 32'h0000_0100, 32'h0,
+                      $sformatf("%s: STATUS.CONFIGURED after the refused APPLY", what));
+      write_okay(REG_CTRL, 32'h1);
+    end else if (resp != RESP_OKAY) begin
+      fail($sformatf("%s: APPLY write answered %0d", what, resp));
+      write_okay(REG_CTRL, 32'h1);
+    end else begin
+      note($sformatf("%s: APPLY answered OKAY", what));
+    end
+    wait_apply_taken(what);
+    read_okay(REG_STATUS, data);
+    if (!data[8]) begin
+      fail($sformatf("%s: APPLY answered OKAY and CTRL reads 0, but the core has not taken it (STATUS 0x%08h)",
+                     what, data));
+      write_okay(REG_CTRL, 32'h1);
+      wait_apply_taken(what);
+    end
+  endtask
+
+  // APPLY at the end of a core reset, then a core register read and an ID write in the first cycle after each reset
+  task automatic test_apply_reset();
+    int b;
+    int resp;
+    int lead;
+    int only;
+    logic [31:0] data;
+    logic [31:0] ignored;
+    string what;
+    if (!$value$plusargs("case=%d", only)) begin
+      only = 0;
+    end
+    ready_always = 1;
+    b = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 3; n++) begin
+      if (only != 0 && only != n + 1) begin
+        continue;
+      end
+      lead = n == 0 ? -1 : (n == 1 ? 0 : 3);
+      what = lead < 0 ? "APPLY at the first hclk edge after a core reset"
+                      : (lead == 0 ? "APPLY at the last hclk edge of a core reset"
+                                   : $sformatf("APPLY %0d hclk edges before the end of a core reset", lead + 1));
+      plan_ports(b);
+      apply_across_core_reset(b, lead, resp);
+      apply_outcome(resp, what);
+      wait_links_up();
+      run_batch(b, EXPECT_CLEAN, 1);
+      b++;
+    end
+    if (only != 0 && only != 4) begin
+      return;
+    end
+
+    // STATUS read in the first hclk cycle after a core reset
+    @(negedge core_clk);
+    #(0.1);
+    assert_core_reset(b);
+    repeat (17) begin
+      @(posedge core_clk);
+    end
+    ahb_lock();
+    @(negedge hclk);
+    #(0.2);
+    core_rst_n = 1'b1;
+    stream_abort = 0;
+    ahb_call(0, {20'h0, REG_STATUS}, 32'h0, 3'd2, 1, data, resp);
+    ahb_unlock();
+    if (resp == RESP_OKAY && (data & 32'h0000_7FFF) != 32'h0) begin
+      fail($sformatf("STATUS read in the first cycle after a core reset is 0x%08h, expected phase 0 and no flags",
+                     data));
+    end else if (resp != RESP_OKAY && resp != RESP_ERROR) begin
+      fail($sformatf("STATUS read in the first cycle after a core reset answered %0d", resp));
+    end
+
+    // ID write in the first hclk cycle after hresetn
+    ahb_lock();
+    hresetn_pulse();
+    ahb_call(1, {20'h0, REG_ID}, 32'(dut_id), 3'd2, 1, ignored, resp);
+    ahb_unlock();
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("ID write in the first cycle after hresetn answered %0d", resp));
+    end
+    expect_register(REG_ID, 32'hF, 32'(dut_id), "ID written in the first cycle after hresetn");
+    plan_ports(b);
+    restart_after_core_reset();
+    run_batch(b, EXPECT_CLEAN, 1);
+  endtask
+
+  // the PHY holds link p in reset for the given link cycles, 16 at least
+  task automatic link_hold(int p, int cycles);
+    reset_request[p] = 1;
+    wait (link_rst_n[p] === 1'b0);
+    reset_request[p] = 1;
+    #(cycles * 1.0);
+    reset_request[p] = 0;
+  endtask
+
+  // a link reset while the core waits for its first apply fails batch 0. The peer on that link stays silent and
+  // tells no other peer, so only the permuter can fail the batch for the package.
+  task automatic test_reset_before_apply();
+    int b;
+    int p;
+    logic [31:0] data;
+    real deadline;
+    ready_always = 1;
+    b = 0;
+    plan_random(b, 4, 1, 3);
+    plan_random(b + 1, 4, 1, 3);
+    core_reset(16, b);
+    #600;
+    expect_register(REG_STATUS, 32'h0000_07FF, 32'h0, "STATUS while waiting for the first apply");
+    /* verilator unroll_disable */
+    for (int q = 0; q < PORTS; q++) begin
+      if (peer_batch[q] != b) begin
+        fail($sformatf("peer %0d is in batch %0d before the first apply", q, peer_batch[q]));
+      end
+      abort_expected_tag[q] = tag_of(b);
+      abort_expected[q] = 1;
+    end
+    write_okay(REG_IRQ_STATUS, 32'h1F);
+    p = $urandom_range(PORTS - 1);
+    silent[p] = 1;
+    abort_alone[p] = 1;
+    note($sformatf("link %0d reset before the first apply", p));
+    link_hold(p, $urandom_range(40, 16));
+    wait_links_up();
+    #400;
+    read_okay(REG_STATUS, data);
+    if (data[4:2] != 3'd0 || int'(data[1:0]) != tag_of(b) || !data[10]) begin
+      fail($sformatf("STATUS 0x%08h after a link reset before the first apply, expected BATCH_ERROR in phase 0", data));
+    end
+    read_okay(REG_IRQ_STATUS, data);
+    if (data[1] != 1'b1 || data[4] != 1'b1) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after a link reset before the first apply, expected batch error and link reset",
+                     data));
+    end
+
+    // every peer, that of link p too, gets the ABORT of tag 0 as its first control frame
+    deadline = $realtime + 2000.0;
+    /* verilator unroll_disable */
+    for (int q = 0; q < PORTS; q++) begin
+      while (abort_expected[q] && $realtime < deadline) begin
+        #4;
+      end
+      if (abort_expected[q]) begin
+        fail($sformatf("no ABORT of tag %0d reached peer %0d before the first apply", tag_of(b), q));
+        abort_expected[q] = 0;
+      end
+    end
+    silent[p] = 0;
+    configured_seen = 1;
+    write_okay(REG_CTRL, 32'h1);
+    wait_apply_taken("first apply after a link reset");
+    run_batch(b, EXPECT_ERROR, 0, 5'b10010);
+    abort_alone[p] = 0;
+    run_batch(b + 1, EXPECT_CLEAN, 1);
+  endtask
+
+  // a failed batch 0 waits only for the send buffer of port z, whose peer's host has stopped taking frames, and
+  // link z is then reset; the reset belongs to batch 0 alone
+  task automatic test_reset_at_failed_end();
+    int b;
+    int z;
+    int y;
+    int start;
+    int beats;
+    logic [31:0] data;
+    real deadline;
+    bit reached;
+    ready_always = 1;
+    b = 0;
+    z = $urandom_range(PORTS - 1);
+    y = (z + 1 + $urandom_range(PORTS - 2)) % PORTS;
+    plan_clear(b);
+    plan_background(b, 0, 2);
+    count[b][chiplet_of(y)][dut_id][$urandom_range(EXPERTS - 1)] = 1;
+    count[b][chiplet_of(z)][dut_id][$urandom_range(EXPERTS - 1)] = 1;
+    plan_token(b, random_expert(chiplet_of(z)), random_expert(dut_id));
+    plan_finish(b);
+    plan_random(b + 1, 4, 1, 3);
+    peer_no_rows[y] = 1;
+    start = peer_released[z];
+    beats = beats_taken;
+    fork
+      run_batch(b, EXPECT_ERROR, 0, 5'b10010);
+      begin
+        // peer z's row stalls at this write port, which keeps that peer in batch 0 after it has failed
+        wait_sent(z, 2, 20000.0);
+        stall[z] = 1;
+      end
+      begin
+        wait (peer_released[z] - start >= 12);
+        hold_release[z] = 1;
+        note($sformatf("host of peer %0d stops taking after 12 frames", z));
+        wait (beats_taken - beats >= 256);
+        #100;
+        note($sformatf("peer %0d, whose row never comes, aborts batch %0d", y, b));
+        send_abort[y] = 1;
+        deadline = $realtime + 2000.0;
+        reached = 0;
+        while (!reached && $realtime < deadline) begin
+          #50;
+          read_okay(REG_STATUS, data);
+          reached = int'(data[1:0]) == tag_of(b) && data[4:2] == 3'd5 && data[10];
+        end
+        if (!reached) begin
+          fail($sformatf("batch %0d does not wait in phase 5 with BATCH_ERROR (STATUS 0x%08h)", b, data));
+        end
+        #3000;
+        read_okay(REG_STATUS, data);
+        if (int'(data[1:0]) != tag_of(b) || data[4:2] != 3'd5) begin
+          fail($sformatf("batch %0d ended before link %0d was reset (STATUS 0x%08h)", b, z, data));
+        end
+        if (peer_batch[z] != b) begin
+          fail($sformatf("peer %0d left batch %0d before its link reset", z, b));
+        end
+        peer_no_rows[y] = 0;
+        link_hold(z, 16);
+        hold_release[z] = 0;
+        wait_links_up();
+        #200;
+        stall[z] = 0;
+      end
+    join
+    run_batch(b + 1, EXPECT_CLEAN, 1);
+  endtask
+
+  // frames of a failed batch released after its end do not count, and RECEIVED_FRAMES holds until the next exchange
+  task automatic test_received_after_error();
+    int b;
+    int x;
+    int w;
+    int start;
+    int abort_frame;
+    int landed_at_end;
+    logic [31:0] data;
+    logic [31:0] at_end;
+    real deadline;
+    ready_always = 1;
+    b = 0;
+    x = $urandom_range(PORTS - 1);
+    w = (x + 1 + $urandom_range(PORTS - 2)) % PORTS;
+    plan_clear(b);
+    plan_background(b, 0, 2);
+    count[b][chiplet_of(x)][dut_id][$urandom_range(EXPERTS - 1)] = 6;
+    count[b][chiplet_of(w)][dut_id][$urandom_range(EXPERTS - 1)] = 1;
+    plan_token(b, random_expert(dut_id), random_expert(dut_id));
+    plan_token(b, random_expert(dut_id), random_expert(dut_id));
+    plan_finish(b);
+    plan_random(b + 1, 4, 1, 3);
+    peer_no_rows[w] = 1;
+    row_gap[x] = 100;
+    start = peer_data_sent[x];
+    note($sformatf("batch %0d (tag %0d): peer %0d sends six rows, peer %0d holds its row", b, tag_of(b), x, w));
+    fork
+      send_routes(b);
+      send_lane(b, 0);
+      send_lane(b, 1);
+    join
+
+    // the exchange is over and peer x is in its fourth row
+    deadline = $realtime + 20000.0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      while (peer_granted_batch[p] != b && $realtime < deadline) begin
+        #10;
+      end
+    end
+    abort_frame = 3 * ROW_FRAMES + $urandom_range(20, 4);
+    while (peer_data_sent[x] - start < abort_frame && $realtime < deadline) begin
+      #2;
+    end
+    if (peer_data_sent[x] - start < 3 * ROW_FRAMES + 4 || peer_data_sent[x] - start >= 4 * ROW_FRAMES) begin
+      fail($sformatf("peer %0d had sent %0d frames when the ABORT was due, expected part of its fourth row", x,
+                     peer_data_sent[x] - start));
+    end
+    note($sformatf("peer %0d aborts batch %0d", w, b));
+    send_abort[w] = 1;
+
+    // end of the batch, read back to back
+    deadline = $realtime + 4000.0;
+    do begin
+      read_okay(REG_STATUS, data);
+    end while (int'(data[1:0]) != tag_of(b + 1) && $realtime < deadline);
+    status_word = data;
+    read_okay(REG_RECEIVED, at_end);
+    landed_at_end = frames_landed[b];
+    if (int'(data[1:0]) != tag_of(b + 1) || data[4:2] != 3'd1) begin
+      fail($sformatf("batch %0d did not end at the ABORT (STATUS 0x%08h, expected tag %0d in phase 1)", b, data,
+                     tag_of(b + 1)));
+    end
+    if (at_end[25:0] == 26'd0 || int'(at_end[25:0]) > landed_at_end) begin
+      fail($sformatf("RECEIVED_FRAMES reads %0d at the end of batch %0d, with %0d frames released", at_end[25:0], b,
+                     landed_at_end));
+    end
+
+    // peer x finishes its row, and its frames land in the next batch
+    deadline = $realtime + 4000.0;
+    while ((peer_batch[x] <= b || waiting_flits(x) > 0) && $realtime < deadline) begin
+      #10;
+    end
+    #200;
+    if (frames_landed[b] - landed_at_end < 8) begin
+      fail($sformatf("only %0d frames of batch %0d were released after its end", frames_landed[b] - landed_at_end, b));
+    end
+    expect_register(REG_RECEIVED, 32'h03FF_FFFF, at_end & 32'h03FF_FFFF,
+                    $sformatf("RECEIVED_FRAMES after %0d frames of failed batch %0d were released past its end",
+                              frames_landed[b] - landed_at_end, b));
+    check_batch_end(b, EXPECT_ERROR, 0, 5'b00010);
+    peer_no_rows[w] = 0;
+    row_gap[x] = 0;
+    #500;
+    expect_register(REG_RECEIVED, 32'h03FF_FFFF, at_end & 32'h03FF_FFFF,
+                    $sformatf("RECEIVED_FRAMES of failed batch %0d before the next list", b));
+    run_batch(b + 1, EXPECT_CLEAN, 1);
+  endtask
+
   initial begin
     errors = 0;
     quiet = 0;
@@ -2857,6 +3246,10 @@ module permuter_tb;
     void'($urandom(seed));
     make_keystream();
     dut_id = $urandom_range(CHIPLETS - 1);
+    // an apply taken with ID 0 shows only where the written ID is another
+    if (test == "apply_reset" && dut_id == 0) begin
+      dut_id = 1 + $urandom_range(CHIPLETS - 2);
+    end
     channel_cycles = $rtoi(peer_ns + 0.5);
     release_delay = 16;
     credit_delay = 6;
@@ -2890,6 +3283,8 @@ module permuter_tb;
       peer_control_received[p] = 0;
       peer_data_received[p] = 0;
       peer_data_sent[p] = 0;
+      peer_released[p] = 0;
+      row_gap[p] = 0;
       link_generation[p] = 0;
       tx_data_words[p] = 0;
       tx_usable_words[p] = 0;
@@ -2971,6 +3366,10 @@ module permuter_tb;
       "reset_sweep": test_reset_sweep();
       "stress": test_stress();
       "protocol": test_protocol();
+      "apply_reset": test_apply_reset();
+      "reset_before_apply": test_reset_before_apply();
+      "reset_at_failed_end": test_reset_at_failed_end();
+      "received_after_error": test_received_after_error();
       default: fail($sformatf("unknown test %s", test));
     endcase
     #200;

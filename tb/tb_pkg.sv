@@ -60,6 +60,8 @@ package tb_pkg;
 
   // peer controls
   bit hold_release [PORTS];
+  // a peer pauses between its rows for row_gap to twice that, in ns
+  int row_gap [PORTS];
   bit corrupt_data [PORTS];
   bit corrupt_control [PORTS];
   bit credit_noise [PORTS];
@@ -87,6 +89,7 @@ package tb_pkg;
   int peer_control_received [PORTS];
   int peer_data_received [PORTS];
   int peer_data_sent [PORTS];
+  int peer_released [PORTS];
   int peer_granted_batch [PORTS];
   bit peer_mailbox_full [PORTS];
 
