@@ -212,10 +212,8 @@
    "+test=stress +seed=8",
    "+test=mix +seed=9",
    "+test=protocol +seed=10",
-   "+test=apply_reset +seed=11",
-   "+test=reset_before_apply +seed=12",
-   "+test=reset_at_failed_end +seed=13",
-   "+test=received_after_error +seed=14"
+   "+test=first_apply +seed=11",
+   "+test=failed_batch_end +seed=13"
   ]
  },
  "spec": "doc/plan.rst",

@@ -27,6 +27,7 @@ module permuter_tb;
   // run settings
   string test;
   int seed;
+  int first_batch;
   real core_period;
   real peer_ns;
   int timeout_us;
@@ -2925,8 +2926,7 @@ module permuter_tb;
   endtask
 
   // APPLY at the end of a core reset, then a core register read and an ID write in the first cycle after each reset
-  task automatic test_apply_reset();
-    int b;
+  task automatic test_apply_reset(inout int b);
     int resp;
     int lead;
     int only;
@@ -2937,7 +2937,6 @@ module permuter_tb;
       only = 0;
     end
     ready_always = 1;
-    b = 0;
     /* verilator unroll_disable */
     for (int n = 0; n < 3; n++) begin
       if (only != 0 && only != n + 1) begin
@@ -2991,6 +2990,7 @@ module permuter_tb;
     plan_ports(b);
     restart_after_core_reset();
     run_batch(b, EXPECT_CLEAN, 1);
+    b++;
   endtask
 
   // the PHY holds link p in reset for the given link cycles, 16 at least
@@ -3004,13 +3004,11 @@ module permuter_tb;
 
   // a link reset while the core waits for its first apply fails batch 0. The peer on that link stays silent and
   // tells no other peer, so only the permuter can fail the batch for the package.
-  task automatic test_reset_before_apply();
-    int b;
+  task automatic test_reset_before_apply(inout int b);
     int p;
     logic [31:0] data;
     real deadline;
     ready_always = 1;
-    b = 0;
     plan_random(b, 4, 1, 3);
     plan_random(b + 1, 4, 1, 3);
     core_reset(16, b);
@@ -3061,12 +3059,20 @@ module permuter_tb;
     run_batch(b, EXPECT_ERROR, 0, 5'b10010);
     abort_alone[p] = 0;
     run_batch(b + 1, EXPECT_CLEAN, 1);
+    b += 2;
+  endtask
+
+  // a case that follows another starts from a core reset, as the first one starts from power-on
+  task automatic fresh_start(int b);
+    if (b != 0) begin
+      core_reset(16, b);
+      restart_after_core_reset();
+    end
   endtask
 
   // a failed batch 0 waits only for the send buffer of port z, whose peer's host has stopped taking frames, and
   // link z is then reset; the reset belongs to batch 0 alone
-  task automatic test_reset_at_failed_end();
-    int b;
+  task automatic test_reset_at_failed_end(inout int b);
     int z;
     int y;
     int start;
@@ -3075,7 +3081,7 @@ module permuter_tb;
     real deadline;
     bit reached;
     ready_always = 1;
-    b = 0;
+    fresh_start(b);
     z = $urandom_range(PORTS - 1);
     y = (z + 1 + $urandom_range(PORTS - 2)) % PORTS;
     plan_clear(b);
@@ -3130,11 +3136,11 @@ module permuter_tb;
       end
     join
     run_batch(b + 1, EXPECT_CLEAN, 1);
+    b += 2;
   endtask
 
   // frames of a failed batch released after its end do not count, and RECEIVED_FRAMES holds until the next exchange
-  task automatic test_received_after_error();
-    int b;
+  task automatic test_received_after_error(inout int b);
     int x;
     int w;
     int start;
@@ -3144,7 +3150,7 @@ module permuter_tb;
     logic [31:0] at_end;
     real deadline;
     ready_always = 1;
-    b = 0;
+    fresh_start(b);
     x = $urandom_range(PORTS - 1);
     w = (x + 1 + $urandom_range(PORTS - 2)) % PORTS;
     plan_clear(b);
@@ -3220,6 +3226,7 @@ module permuter_tb;
     expect_register(REG_RECEIVED, 32'h03FF_FFFF, at_end & 32'h03FF_FFFF,
                     $sformatf("RECEIVED_FRAMES of failed batch %0d before the next list", b));
     run_batch(b + 1, EXPECT_CLEAN, 1);
+    b += 2;
   endtask
 
   initial begin
@@ -3247,7 +3254,7 @@ module permuter_tb;
     make_keystream();
     dut_id = $urandom_range(CHIPLETS - 1);
     // an apply taken with ID 0 shows only where the written ID is another
-    if (test == "apply_reset" && dut_id == 0) begin
+    if ((test == "apply_reset" || test == "first_apply") && dut_id == 0) begin
       dut_id = 1 + $urandom_range(CHIPLETS - 2);
     end
     channel_cycles = $rtoi(peer_ns + 0.5);
@@ -3357,6 +3364,7 @@ module permuter_tb;
              core_period, channel_cycles);
     check_cases();
     power_on();
+    first_batch = 0;
     case (test)
       "workload": test_workload();
       "link_rate": test_link_rate();
@@ -3366,10 +3374,18 @@ module permuter_tb;
       "reset_sweep": test_reset_sweep();
       "stress": test_stress();
       "protocol": test_protocol();
-      "apply_reset": test_apply_reset();
-      "reset_before_apply": test_reset_before_apply();
-      "reset_at_failed_end": test_reset_at_failed_end();
-      "received_after_error": test_received_after_error();
+      "apply_reset": test_apply_reset(first_batch);
+      "reset_before_apply": test_reset_before_apply(first_batch);
+      "reset_at_failed_end": test_reset_at_failed_end(first_batch);
+      "received_after_error": test_received_after_error(first_batch);
+      "first_apply": begin
+        test_apply_reset(first_batch);
+        test_reset_before_apply(first_batch);
+      end
+      "failed_batch_end": begin
+        test_reset_at_failed_end(first_batch);
+        test_received_after_error(first_batch);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     #200;
