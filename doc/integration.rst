@@ -26,11 +26,11 @@ Outline
    * - Item
      - Value
    * - die of ``permuter``
-     - 387.072 x 196.02 um, origin at the south-west corner
+     - 387.072 x 196.56 um, origin at the south-west corner
    * - partition ``u_port{p}``
      - 48.384 x 130.14 um at (48.384 p, 0.54) um, orientation R0
    * - landing pair of port p
-     - two fakeregfile_64x64 (8.36 x 28.0 um) from y = 148.848 to 176.848 um,
+     - two fakeregfile_64x64 (8.36 x 28.0 um) from y = 149.376 to 177.376 um,
        back to back at x = 48.384 p + 36.288 um
    * - signal routing
      - M2 to M6 inside the partitions, M2 to M7 in the strip
@@ -583,9 +583,10 @@ measures stands as a row of the sign-off's pending list.
      - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
      - clean
    * - top starting utilization and die area
-     - 46.4% and 75,874 um2, with the strip 42 rows taller to route; no
-       outline at 56% has routed (run record "Top outline at the
-       specification's 56%")
+     - 46.4% and 75,874 um2 on the recorded top (76,083 um2 on the rebuilt
+       partition, and 71,694 um2 at 56%), with the strip 42 rows taller to
+       route; no outline at 56% has routed (run record "Top outline at
+       the specification's 56%")
      - 56%, 71,500 um2
    * - top ``core_clk`` setup at SS, hold at FF and at SS
      - -67.7 ps, -37.6 ps, -57.8 ps on the recorded top; -37.3 ps and

@@ -506,10 +506,12 @@ channel take at most 7 ns each way.
 Cell counts
 -----------
 
-The partition was planned at about 23,000 cells and holds 22,512 after
-placement. The top level's own logic was planned at about 18,000 cells, and
-that first estimate was low. The flow's flat synthesis of the frozen RTL
-(``85f50d0``) gives the top 48,165 cells, and the routed top holds 63,313.
+The partition was planned at about 23,000 cells and holds 22,443 in its
+routed layout. The top level's own logic was planned at about 18,000 cells,
+and that first estimate was low. The flow's flat synthesis of the frozen RTL
+(``85f50d0``) gives the top 48,165 cells, and the routed top of that RTL
+holds 63,313. The top-level mends of ``8225c52`` add 26 registers, and its
+synthesis gives 48,202 cells.
 The estimate left out storage that the design needs at the top, and the send
 and control stages that were later placed beside each partition for timing
 and routing. The route counts and the packer's slots (9 x ``EXPERTS``
@@ -666,13 +668,13 @@ partitions that abut in a row along the south edge.
      - Top
    * - cells after the scan swap
      - 3,209 um2
-     - 8,178 um2 (48,165 cells)
+     - 8,185 um2 (48,202 cells, RTL of ``8225c52``)
    * - macros
      - 562 um2 (2 x 8.36 x 33.6 um)
      - 3,745 um2 (16 x 8.36 x 28.0 um)
    * - area needed at the target utilization
      - 6,082 um2 at 62%
-     - 21,291 um2 at 56%
+     - 21,303 um2 at 56%
 
 The width was fixed at the first synthesis of the top, whose 68,849 cells
 took 9,559 um2 after the scan swap and needed 23,757 um2 at 56%. The total of
@@ -683,11 +685,13 @@ multiple of both the placement site (0.054 um) and the M5 track pitch
 height follows from its area at 62%, rounded up to an even number of rows:
 its core is 47.304 x 129.06 um and its die 48.384 x 130.14 um. The top's
 strip above the partitions takes the rest
-of the top's area. With the frozen RTL the top needs 21,291 um2 at 56%, which
-gives a strip of 54.54 um and a die of 387.072 x 184.68 um (71,484 um2,
-within the specification's die-area goal of 71,500 um2), about 2.1:1. That
-cell area is the one that the floorplan stage reads from the flow's netlist
-(run record "Top level on a taller strip"). The flow recomputes the strip
+of the top's area. The top needs 21,303 um2 at 56%, which gives a strip of
+54.54 um and a die of 387.072 x 185.22 um (71,694 um2), about 2.1:1. That is
+194 um2 above the specification's die-area goal of 71,500 um2, because the
+partition rebuilt with the rule 3 change is two rows taller. On the
+partition's earlier height of 129.60 um the die was 387.072 x 184.68 um
+(71,484 um2). That cell area is the one that the floorplan stage reads from
+the flow's netlist (run record "Top level on a taller strip"). The flow recomputes the strip
 from the current synthesis (``flow/outline.tcl``), and it is never lower than
 31.32 um, which holds the 28 um landing macros with their halo.
 
@@ -698,7 +702,7 @@ beside the pair. At 54.54 um those gaps hold about 1,430 horizontal tracks
 for 1,750 crossing nets. The first pass of detailed routing then left 80,091
 violations, four times the partition's count per cell. The top's floorplan
 therefore adds 42 rows (11.34 um) to the strip, which gives the macro columns
-43% more east-west tracks. The die grows by 6%, to 387.072 x 196.02 um, and
+43% more east-west tracks. The die grows by 6%, to 387.072 x 196.56 um, and
 the top's starting utilization falls to 46.4% against the specification's
 56%, a departure that stands in the sign-off's list of open items.
 
@@ -758,7 +762,7 @@ pair every 10.8 um) join its pins. M8 and M9 carry no signals at the top, so
 each is a mesh of both rails: 1.6 um straps, one pair every 5.4 um, which
 covers 59% of each layer. The package's micro-bumps stand on a 50 um grid for
 each rail, the rails 25 um apart both ways. The first VDD bump stands at
-(28.5, 8) um, which gives VDD 32 bumps and VSS 28 on the 387.072 x 196.02 um
+(28.5, 8) um, which gives VDD 32 bumps and VSS 28 on the 387.072 x 196.56 um
 die (an origin at 25 um gives VSS only 21). VDD's eight columns then reach
 the landing pairs at both ends of the strip, and its top row (y = 158 um)
 runs through the landing macros. Each bump's 16 um pad feeds the M9 straps

@@ -135,42 +135,47 @@ controller's ``link_up_before`` (8) and ``receiving``, and the 16
 Bench
 -----
 
-The bench was built as ``make bench-misses`` builds it, into a build folder
-of its own.
+The bench was built with Verilator as ``make reset-sweep`` builds it, once
+with the RTL of ``6d7374d`` and once with this change, each with the bench
+of ``f8745e7``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - ``6d7374d``
-     - this change
-     - this change, bench copy
-   * - the ten listed runs of ``design.json``
+     - RTL of ``6d7374d``
+     - this change (``8225c52``)
+   * - the ten earlier runs of ``design.json``
      - PASS
-     - 9 pass, ``+test=reset_sweep +seed=7`` fails
      - PASS
-   * - ``+test=reset_sweep``, seeds 1 to 100
+   * - ``+test=first_apply +seed=11``
+     - FAIL, 264 errors
+     - PASS
+   * - ``+test=failed_batch_end +seed=13``
+     - FAIL, 24 errors
+     - PASS
+   * - ``make reset-sweep`` (``+test=reset_sweep``, seeds 1 to 100)
      - 93 pass, 15, 16, 21, 35, 59, 70 and 96 fail
-     - all fail, with 5 to 9 errors
      - 100 pass
 
-Every failure of this change is one of two checks of the bench. The first
-(726 errors) fails a flit that is loaded at the first core_clk edge at which
-``p{p}_link_rst_n`` is low:
+Against the bench of ``6d7374d`` this change failed every seed of the reset
+sweep, on two checks of the bench. The first (726 errors) failed a flit that
+is loaded at the first core_clk edge at which ``p{p}_link_rst_n`` is low:
 
 .. code-block:: text
 
    ERROR 2159.596 ns: write port 7 offers a new flit at 0x00000bc7 while its link is in reset (fell at 2158.255 ns)
 
 Stopping that load needs the synchronizer's asynchronous output in ``load``,
-which is the fault mended here. The second fails seeds 25 and 64 with ``a
-stream is ready while the core is in reset``. There ``core_rst_n`` falls in
-the same time step as a core_clk rising edge, which the bench counts as an
-edge in reset while the flops take it as the last edge before. The
-one-cycle-later hclk view of the core reset moves the sweep's accesses so that
-this tie occurs. The bench copy counts a link reset's edges from its second
-one and leaves out a core_clk edge in the time step of the ``core_rst_n``
-fall. It is otherwise the bench of ``6d7374d``.
+which is the fault mended here, so the plan (section "Resets") now allows
+that one flit and the bench counts a link reset's edges from its second
+one. The second check failed seeds 25 and 64 with ``a stream is ready while
+the core is in reset``. There ``core_rst_n`` falls in the same time step as
+a core_clk rising edge, which the bench counted as an edge in reset while
+the flops took it as the last edge before. The one-cycle-later hclk view of
+the core reset moves the sweep's accesses so that this tie occurs. The
+bench no longer counts a core_clk edge in the time step of the
+``core_rst_n`` fall.
 
 Not checked
 -----------
@@ -183,6 +188,7 @@ different edges and then meet in a register outside its domain (the
 feeding ``wr_addr``) are not found by it. The single flop and ``link_up``
 cover those known cases. The script ran on synthesized netlists only, not on a
 placed or routed one. The partitions' own synchronizers are inside the
-``link_port`` black box and are not checked here. Sign-off, the four-state
-reset simulation, gate-level simulation and the flow past synthesis were not
-run on this change.
+``link_port`` black box and are not checked here. The four-state reset
+simulation and gate-level simulation of this change were not run, and it
+has not been laid out past the top's global routing (run record "Top on the
+mended RTL").

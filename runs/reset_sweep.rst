@@ -75,10 +75,12 @@ controller should therefore not end a failed batch while a port's
                    (batch_error ? drained_error && aborts_done && heard == '1 && links_settled : recv_done);
 
 This holds the end of a failed batch back by at most two cycles, and only
-while links go down. A clean end is unchanged. The change was run on a copy
-and is not applied: in this round the RTL stays frozen except for the rule 3
-change, so the sweep's seeds 15, 16 and 21 stay listed misses
-(``make bench-misses`` runs 15 and 21, and both fail as before).
+while links go down. A clean end is unchanged. The change was first run on a
+copy only, while the RTL stayed frozen but for the rule 3 change, and seeds
+15, 16 and 21 stayed listed misses. It was applied in ``8225c52``, with the
+other mends of the run record "Reset crossings: synchronizer outputs outside
+their domains", and ``make reset-sweep`` then passed seeds 1 to 100
+(``+test=failed_batch_end`` covers the same case with one directed reset).
 
 Bench: a peer's reset after it had left batch 0
 -----------------------------------------------
@@ -142,5 +144,4 @@ Sign-off was not run on either change, so coverage and mutants of the new
 offset-controller lines are not known. Synthesis, the four-state reset
 simulation and gate-level simulation were not run with the offset controller
 change. The message model holds one fault per run, so it does not cover
-several link resets across a batch end. ``make bench-misses`` still lists
-seed 14, which passes with the bench change.
+several link resets across a batch end.

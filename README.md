@@ -62,7 +62,7 @@ buffers on a routed database route on, as a trial on the routed partition
 showed (443 buffers routed clean in four passes), but that repair has not
 run on a routed top.
 
-**RTL freeze.** The RTL of commit `85f50d0` is frozen. Two changes have
+**RTL freeze.** The RTL of commit `85f50d0` is frozen. Three changes have
 been made since, each for a failing check or test. Four immediate
 assertions (`async_fifo`, `recv_fifo`, `rx_deframer`, `send_buffer`) judge
 only after their clock domain has seen its reset, since the top's
@@ -75,8 +75,21 @@ The bench's `test=protocol rule=3` had failed because a peer whose control
 credit was held received the permuter's OFFSETS before the ABORT, against
 rule 3 of the plan (`runs/rule3_abort.rst`). This change adds logic to the
 partition, so the partition was built again with it
-(`runs/link_port_rebuild.rst`). A later change needs a reason from a report, a review or a failing
-test.
+(`runs/link_port_rebuild.rst`). In `8225c52` six faults of the top's own
+logic were mended, four of them for a bench run that failed before and
+passes after (`test=first_apply` and `test=failed_batch_end`, which fail with
+264 and 24 errors on the RTL of `6d7374d`). A CTRL write while the core is in
+reset, up to the third hclk edge after `core_rst_n` rises, now gets the
+ERROR response, where an APPLY had been lost or taken with chiplet ID 0. A
+link reset before the first apply fails batch 0. A failed batch does not end
+while a link is going down, so the reset sweep passes seeds 1 to 100
+(`make reset-sweep`). RECEIVED_FRAMES stops at the batch's end. The other
+two were reset crossings, shown by `make reset-fanout` on the synthesized
+top (`runs/reset_crossings.rst`): the landing buffers and control stages
+now take the link reset from the port's registered link state, and the
+AHB-Lite slave takes the core reset through one flop. These change the
+top's logic only (26 more registers), and the partition is unchanged. A
+later change needs a reason from a report, a review or a failing test.
 
 <img src="doc/images/link_port_route.png" width="120" alt="routed partition">
 
@@ -111,7 +124,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Partition utilization after routing | 62% at the start | 62% at the start (478 rows), 22,443 placed cells, 3,534.5 um2 | flow | met |
 | Partition IR drop per rail | at most 1% | VDD 0.52%, VSS 0.47% | `signoff run` link_port, ir | met |
 | Top starting utilization | 56% | 46.4% on the recorded top, whose strip is 42 rows taller than 56% gives; 55.1% after routing. Five attempts at 56% did not route: with the landing pairs back to back, global routing stays congested at port 4's pair (padding, pairs at the north edge, routing-list pins in the west); stacked pairs turned on their side clear global routing but put the macros' pins out of the router's reach | top floorplan, `make check-utilization`; `runs/top_outline.rst` | open |
-| Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded, 71,484 at 56% (not routed) | floorplan | partition met, top open |
+| Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 75,874 recorded; on the rebuilt partition 76,083 (387.072 x 196.56 um), and 71,694 at 56%, above the goal, since that partition is two rows taller | floorplan | partition met, top open |
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps (recorded top); 398.9 to 507.3 ps over 25,490 sinks, skew 108.5 ps on the database after route pass 3 of the `a9085bd` build | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
 | Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461, 1,309, 838, 664, 637 and 583 after passes 0 to 7 (37 to 56 minutes each), stopped in pass 8; four runs on from pass 7 in the stepped mode stopped with DRT-1231 at scan flops that those passes had routed; with the router's cuts on pins routed afresh first, the run on from pass 7 reached 1,754 after its incremental pass, 575 after pass 8 (102 minutes) and 398 after pass 9 (60 minutes), 368 of them in one 10 um square at the packer's slot clock gates; with the double spacing rule then kept to the clock trunk, pass 10 left 332 (32 minutes) | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
@@ -135,8 +148,9 @@ Closed:
 - the specification, the interface and the review table; the reference
   model and golden frames; the Murphi models (`make model`, outside CI);
 - the RTL of both levels, frozen at `85f50d0` with the assertion guards of
-  `304986e` and the rule 3 change of `b78926a`; the bench, ten runs
-  passing, with coverage and mutants in CI;
+  `304986e`, the rule 3 change of `b78926a` and the top-level mends of
+  `8225c52`; the bench, twelve runs passing, with coverage and mutants in
+  CI, and the reset sweep over 100 seeds (`make reset-sweep`, outside CI);
   the TX launch proof (`make tx-proof`);
 - the partition through clock tree, a shift-mode hold stage, routing, fill,
   extraction and GDS at the current RTL, its views one corner a session
@@ -259,13 +273,6 @@ Open (each failing check is a row of `signoff/pending`):
 - `make signoff` from a clean checkout has not been run: the partition's
   flow takes about two hours, the top's about seven with a route of five
   or more, and the two sign-off runs more than two more.
-- The bench's reset sweep fails with seeds 15, 16 and 21: the offset
-  controller ends a failed batch in the cycle that a link goes down, and
-  that link's reset, reported a cycle later, fails the next batch too. A
-  16-line change of `offset_controller.sv` passes seeds 1 to 100, but the
-  RTL stays frozen in this round except for rule 3, and the plan has yet to
-  say to which batch such a reset belongs (`runs/reset_sweep.rst`).
-  `make bench-misses` runs seeds 15 and 21; the listed run (seed 7) passes.
 - Mutant survivors: 5 of 50 in the partition's run and 6 of 50 at the top
   (bench of `f4ac4e5`), above both bars. Three earlier survivors are now
   caught by tests of the RX clock root in test mode and of an OFFSETS held
@@ -287,7 +294,8 @@ ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3 with pytest.
 | `make place-link_port`, `make place-permuter` | the flow through placement of one level; every stage saves a database in `build/flow/LEVEL/` |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`) |
 | `make bumps` | the bump feed points of the top's IR check, written into `signoff/permuter.toml` from the grid database |
-| `make bench-misses` | the bench's listed misses, each expected to fail, with their errors |
+| `make reset-sweep` | the bench's reset sweep over seeds 1 to 100, failing on any seed that fails |
+| `make reset-fanout` | where each reset synchronizer's output goes in the top's synthesized netlist, failing on a register that takes it without being reset by it |
 | `make own-checks CHECKS_STAGE=final` | the project's own checks on the routed levels: utilization, SLVT share, clock insertion and skew, lane tables, flat timing, the reset simulation and the scan shift |
 
 `build/` holds every result and is not committed.
