@@ -50,11 +50,21 @@ the same 50 mutants as the earlier one.
      - 18 of 20 (90%)
      - 99.6% / 99.4%
      - 28.1 s, ten runs
+   * - permuter
+     - f8745e7
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - 99.6% / 99.4%
+     - 55 s, twelve runs
 
 Three survivors now have a test: the RX clock mux in test mode and the held
 frame's tag at the partition, and the held frame's drop flag at the top.
 The other eleven are hidden at the ports by the lines given below. The
 mutant checks took 2,093 s (partition) and 2,395 s (top) on two cores.
+The run on ``f8745e7`` (``make bench``, RTL with the top-level mends of
+``8225c52``) drew the same six survivors at the top, the offset controller's
+at line 713, which was line 699 before the mends, and its mutant check took
+1,041 s.
 
 Earlier tests
 -------------
@@ -212,7 +222,7 @@ Survivors without a test
    * - ``control_stage.sv:129``, COUNTS test inverted (permuter, port 0)
      - It differs only while the responder holds (``hold_seen``, line
        110). The responder starts once every port has stored this batch's
-       COUNTS (``offset_controller.sv`` line 490), so a COUNTS taken during
+       COUNTS (``offset_controller.sv`` line 504), so a COUNTS taken during
        the hold belongs to the next batch and comes from a peer that
        already has this chiplet's OFFSETS. Its store was read for the last
        time just before those OFFSETS were sent, so taking it early changes
@@ -239,10 +249,10 @@ Survivors without a test
        157, counting the pipeline), so the FIFO never holds more than 3 of
        its 4 entries and that slot never holds one that the reader can
        still take.
-   * - ``offset_controller.sv:699``, batch error ignored in BASE_ADD
+   * - ``offset_controller.sv:713``, batch error ignored in BASE_ADD
        (permuter)
      - It differs only if the error rises in the one cycle that the engine
-       spends in BASE_ADD for expert 5, since line 531 moves it to
+       spends in BASE_ADD for expert 5, since line 545 moves it to
        ENGINE_ABORT at the next edge. EXPERT_BASE is undefined after an
        exchange cut short by a batch error, and the next completed exchange
        loads every entry.

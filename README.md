@@ -103,9 +103,12 @@ the stage scripts of `e818d4d` run from the grid stage on the floorplan and
 netlist of `c3664a3` (RTL of `85f50d0`, whose logic `304986e` keeps) with
 the signed-off partition's views, and from `signoff run
 signoff/permuter.toml --record` (pending rows of `be240f5`) and `make own-checks CHECKS_STAGE=final` on
-that routed top (`runs/top_grid.rst`). Bench, coverage and mutant figures
-are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
-(`runs/rule3_abort.rst`), with the bench of `f4ac4e5` (`runs/mutants.rst`).
+that routed top (`runs/top_grid.rst`). The partition's bench, coverage and
+mutant figures are from the RTL of `31d82d4`, which holds the rule 3 change
+of `b78926a` (`runs/rule3_abort.rst`), with the bench of `f4ac4e5`; the
+top's are from `make bench` on `f8745e7`, whose RTL holds the top-level
+mends of `8225c52` (`runs/mutants.rst`). The bench's throughput figures
+come from that run too.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -113,7 +116,7 @@ are from the RTL of `31d82d4`, which holds the rule 3 change of `b78926a`
 | Link rate, payload bits per link cycle, 5 ns and 7 ns peers | at least 128 | 128 | bench `test=link_rate` | met on RTL |
 | Landing release to credit on TX pins | at most 12 core cycles | 4.3 | bench, every run | met on RTL |
 | RX pins to landing-buffer write | at most 12 core cycles | 7.30 | `make rx-latency` | met on RTL |
-| Mutants caught, all / control | 85% / 70% | link_port 96.7% / 80% (29 of 30, 16 of 20); permuter 86.7% / 90% (26 of 30, 18 of 20) | `signoff run --only ...,mutants` at each level, RTL of `31d82d4` and bench of `f4ac4e5` | met |
+| Mutants caught, all / control | 85% / 70% | link_port 96.7% / 80% (29 of 30, 16 of 20); permuter 86.7% / 90% (26 of 30, 18 of 20) | `signoff run --only ...,mutants` at each level: link_port on `f4ac4e5`, permuter on `f8745e7` | met |
 | Coverage, lines / branches | 90% / 90% | link_port 100% / 100%; permuter 99.6% / 99.4% | same | met |
 | Partition routed setup, SS | 0 | core_clk +39.6 ps (flow report), +47.1 ps in sign-off | flow final report; `signoff run` link_port, slack | met |
 | Partition routed hold, FF | 0 | +3.5 ps (flow report), +2.9 ps in sign-off | same | met |
