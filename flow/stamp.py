@@ -12,11 +12,15 @@ parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE t
 args = parser.parse_intermixed_args()
 
 names = list(args.files)
+lines = []
 for design in args.design:
     listing = json.loads(Path(design).read_text())
-    names += [design] + listing["files"]
+    names += listing["files"]
+    # the bench's entries build nothing, so a new run list leaves the stages alone
+    listing.pop("bench", None)
+    digest = hashlib.sha256(json.dumps(listing, sort_keys=True).encode()).hexdigest()
+    lines.append(f"{digest}  {design} without bench")
 
-lines = []
 for name in sorted(set(names)):
     path = Path(name)
     digest = hashlib.sha256(path.read_bytes()).hexdigest() if path.is_file() else "missing"
