@@ -645,6 +645,42 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 109 cut-point nets and 364 clock nets unwired; 1,321 after the incremental pass (27 minutes), 332 after pass 10 (32)
      - 73 of pass 10's violations left in the slot-gate square (368 after pass 9) (``top_closure.rst``, "Routing on from pass 9 with the trunk-only rule")
+   * - the partition built again from synthesis, and its full sign-off run
+     - flow scripts of 6d7374d, the same at bb9d73a, where sign-off ran (partition RTL of b78926a); eight threads
+     - link_port
+     - GDS and views; ``signoff run``: SIGNOFF PASS, 29 checks
+     - sign-off +4.8 (all setup items)
+     - sign-off +1.4 (all hold items)
+     - 0
+     - 0 after route pass 3
+     - 22,443, 3,534.5 um2, as the build it repeats
+   * - ``make bench`` on the top-level mends
+     - f8745e7 (RTL of 8225c52)
+     - permuter
+     - lock, design, bench (12 runs, 55 s), coverage, mutants: all pass
+     -
+     -
+     -
+     -
+     - lines 99.6%, branches 99.4%; mutants 26 of 30 and 18 of 20
+   * - the top on the mended RTL, from synthesis
+     - f8745e7, ``make global_route-permuter FLOW_THREADS=10``
+     - permuter
+     - global route (47 minutes from synthesis)
+     - core_clk -105.8 / -3,758 (205 endpoints, all but 15 from the write ports' ready inputs)
+     - -33.4 (79)
+     - 0 (28.32% of the resources used)
+     - not run
+     - 60,501, 10,021.3 um2
+   * - trial: the write ports' ready nets kept from hold repair
+     - f8745e7 with that change to ``flow/permuter/cts.tcl`` (not kept), from the placement above, six threads
+     - permuter
+     - global route
+     - core_clk -121.6 / -7,663 (346)
+     - -31.2 (104)
+     - 0
+     - not run
+     - 60,517, 10,021.6 um2; each ready port then takes an R-flavor port buffer (34.8 ps) and keeps a hold buffer behind its first gate
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

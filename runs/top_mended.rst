@@ -1,0 +1,113 @@
+Top on the mended RTL
+=====================
+
+The top-level mends of ``8225c52`` (run record "Reset crossings:
+synchronizer outputs outside their domains") change the top's logic, so the
+top was built again from synthesis. The partition, whose RTL they leave
+alone, was built again first on the same machine with the scripts of
+``8225c52`` (``make final-link_port views-link_port FLOW_THREADS=8``). It
+came out as recorded before: 22,443 cells and 3,534.5 um2 after routing, 0
+router violations after pass 3, and its full ``signoff run
+signoff/link_port.toml`` ends ``SIGNOFF PASS link_port: 29 passed``.
+
+The top ran as ``make global_route-permuter FLOW_THREADS=10`` on
+``f8745e7`` with those views, and its route stage with eight threads by
+``flow/stage.sh`` on that global routing.
+
+.. list-table:: Stages of the top, slow-corner setup and fast-corner hold of core_clk
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Cells, area
+     - Setup WNS / TNS, ps (endpoints)
+     - Hold WNS / TNS, ps (endpoints)
+   * - synthesis
+     - 134
+     - 48,202
+     -
+     -
+   * - placement
+     - 116
+     - 50,239, 8,725.8 um2
+     - -249.2 / -15,201 (338), ideal clocks
+     - -55.7 (2,373), ideal clocks
+   * - tree
+     - 1,532
+     - 58,591, 9,850.1 um2
+     - -54.0 / -719 (47)
+     - -51.2 / -2,793 (96)
+   * - shift-mode hold
+     - 318
+     -
+     -
+     -
+   * - global routing
+     - 541
+     - 60,501, 10,021.3 um2
+     - -105.8 / -3,758 (205)
+     - -33.4 / -1,152 (79)
+
+The floorplan stage read 8,184.5 um2 of cells and 3,745.3 um2 of macros and
+gave a die of 387.072 x 196.560 um with a 65.880 um strip (46.4%). Global
+routing ended with no overflow (28.32% of the resources used, M7 at
+2.45%).
+
+Setup at global routing
+-----------------------
+
+Every failing setup endpoint but 15 starts at a write port's ready input:
+132 at the landing buffers' ``wr_addr`` registers (worst -52.3 ps), 32 at
+the landing macros' read addresses, 16 at ``head`` and 8 at the enable of
+the clock gate of the ``wr_data`` registers (worst -105.8 ps, port 6). The
+other 15 are packer and ingress paths down to -34.4 ps. The 79 hold misses
+are the same inputs at the macros' read addresses (77, worst -33.4 ps) and
+two others. The worst path:
+
+.. code-block:: text
+
+   500.0 1065.5 ^ input external delay
+    13.5 1079.0 ^ wr6_ready (in)
+    19.2 1098.2 ^ hold7374/Y (BUFx12f_ASAP7_75t_SL)
+    17.8 1116.0 v _42128_/Y (NOR2x2_ASAP7_75t_SL)
+    21.7 1137.6 v hold7375/Y (BUFx6f_ASAP7_75t_SL)
+    41.7 1179.4 v _42130_/Y (OR3x2_ASAP7_75t_SL)
+   ...
+     1.1 1276.9 ^ u_landing6.u_data.u_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+   1266.4 ^ u_landing6.u_data.u_gate.u_icg/CLK, -27.3 uncertainty, -68.0 setup
+   -105.8   slack (VIOLATED)
+
+The input delay counts from the register nearest the mean arrival, 565.5 ps
+late at SS here, and the clock gate sits 357 ps into the tree, ahead of the
+128 registers that it drives. Two hold buffers on the port's own net, put
+there for the read-address paths, add 41 ps to every setup path of the
+port. The tree stage put the top's registers at 484.4 ps (416.2 ps on the
+earlier build of the run record "Late clock-gate branches"), with
+68 delay buffers that the tree builder adds to balance its gated branches.
+
+The same input feeds the hold-critical read addresses, through the same
+first gate, so the budget is shared between them. A trial kept hold repair
+off the ready nets (``set_dont_touch`` on ``wr{p}_ready`` in the tree
+stage's hook, which the shift-mode stage and global routing then honour),
+from the same placement with six threads. Global routing then read core_clk
+setup -121.6 ps (346 endpoints, TNS -7,663 ps) and hold -31.2 ps (104),
+worse than without it. Without a hold buffer at the pin the port counts as
+bare, so the global-route stage gives it a buffer of its own after repair
+(``BUFx4f_ASAP7_75t_R``, 34.8 ps here, where the upsized hold buffer took
+19.2 ps), and hold repair still put a buffer behind the first gate
+(``hold7351``). The change was not kept. The stage's port buffering also
+had to lift the flag before it could move the loads (ODB-0372 otherwise).
+
+Not run
+-------
+
+The reset simulation passed on the RTL and on the synthesized netlists of
+both levels (``make check-reset-sim CHECKS_STAGE=global_route``). Its third
+view, the netlist written from the global-route database, did not compile:
+Icarus found two drivers on 27 ``hrdata`` bits, ``hreadyout``, ``hresp``
+and 25 ``scan_out`` bits. The output ports' buffers, added at global
+routing, leave the port's old net under the port's own name, and the writer
+then adds an assignment from the buffered net as well. The check is meant
+for the final netlist, which the earlier builds passed, and this build has
+no final stage yet, so the layout view stands as not checked. Sign-off of
+the top was not run on this build.

@@ -24,9 +24,22 @@ on its west edge, link pins on its south edge).
 **Status: the partition is signed off, the top is not.** The partition
 `link_port`, rebuilt with the rule 3 change (`runs/link_port_rebuild.rst`),
 is routed, filled and streamed to GDS, with its views written from the
-routed database, and its full `signoff run` ends SIGNOFF PASS (28 checks
-pass, none pending). It is two rows taller than before (6,296.7 um2 against
-the 6,300 um2 goal). The top is routed, filled, extracted and streamed to
+routed database, and its full `signoff run` ends SIGNOFF PASS (29 checks
+pass, none pending), last on the partition built again from synthesis at
+`bb9d73a` (`runs/excerpts/link_port_signoff_rebuilt.txt`). It is two rows
+taller than before (6,296.7 um2 against the 6,300 um2 goal).
+
+The top's own RTL changed in `8225c52` (see RTL freeze below), so every
+routed top figure in this file comes from RTL before that change: the
+recorded top and the `a9085bd` build described next. Their databases were
+lost with the machine that built them, so they can no longer be taken
+further. The top on the current RTL was built again from synthesis on
+`f8745e7` with the rebuilt partition's views, through global routing with
+no overflow (core_clk setup -105.8 ps at 205 endpoints and hold -33.4 ps at
+79, nearly all on paths from the write ports' ready inputs), and its
+detailed route was started (`runs/top_mended.rst`).
+
+The recorded top is routed, filled, extracted and streamed to
 GDS with the partition's earlier layout, from before the rule 3 change, and
 its full `signoff run` leaves routing, drc, lvs, slack, clocks and
 electrical open, each a row of `signoff/pending` with its figure and cause.
@@ -159,7 +172,8 @@ Closed:
   extraction and GDS at the current RTL, its views one corner a session
   from the routed database, and its full sign-off run, SIGNOFF PASS,
   recorded in `runs/signoff.csv`;
-- the top through every stage to GDS on the signed-off partition's views:
+- the top, on the RTL before `8225c52`, through every stage to GDS on the
+  signed-off partition's views:
   the clock tree with its trunk to the partitions, the clock gates' branches
   balanced against the ungated registers, the landing macros' write clocks
   ahead of the registers and their read clocks at the registers' mean; the
@@ -265,13 +279,20 @@ Open (each failing check is a row of `signoff/pending`):
   build, the first routed with it, reads the 108.5 ps above.
   Clock slew over 60 ps on 10 of the top's register clock pins, and data
   slew over 0.32 ns on 47 pins, with no repair after routing.
+- The top on the current RTL: `make global_route-permuter` on `f8745e7`
+  ran the whole chain from synthesis to global routing in 47 minutes, with
+  no overflow but core_clk setup -105.8 ps (205 endpoints) and hold -33.4 ps
+  (79). All but 15 of the setup misses run from a write port's ready input
+  into its landing buffer, whose 500 ps input delay leaves about 315 ps on
+  the die; keeping hold buffers off the ready nets made it worse (-121.6
+  ps), since the port then needs a buffer of its own. Its detailed route
+  was started on those global routes and had not ended when this was
+  written (`runs/top_mended.rst`).
 - The recorded top was built stage by stage with the scripts of `e818d4d`
   in a folder of its own, from the grid stage on, on the floorplan and
   netlist of an earlier run. The top on the rebuilt partition with the
   scripts of `a9085bd` was built the same way from its floorplan on, and
-  its route had not ended when this was written; `make all` rebuilds the
-  whole chain from the committed files, which has not been run end to end
-  for the top.
+  its route had not ended when its databases were lost.
 - The recorded top holds the partition from before the rule 3 change.
 - `make signoff` from a clean checkout has not been run: the partition's
   flow takes about two hours, the top's about seven with a route of five
