@@ -98,6 +98,32 @@ bare, so the global-route stage gives it a buffer of its own after repair
 (``hold7351``). The change was not kept. The stage's port buffering also
 had to lift the flag before it could move the loads (ODB-0372 otherwise).
 
+Detailed route
+--------------
+
+The route stage ran on the global routes above with eight threads, while
+the sign-off and CI runs of the same hours shared the machine, and it
+writes a database after each pass (``route_passes/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Minutes
+     - ``a9085bd`` build, violations
+   * - 0
+     - 25,337
+     - 34
+     - 29,429
+   * - 1
+     - 5,426
+     - 42
+     - 7,238
+
+The layout picture of the README is pass 1's database, drawn by
+``flow/scripts/image.tcl``.
+
 Not run
 -------
 

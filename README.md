@@ -10,15 +10,14 @@ and registers are in [doc/interface.rst](doc/interface.rst), the review of
 the plan is [doc/design_review.rst](doc/design_review.rst), and the notes for
 placing the block are in [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/permuter_pass9.png" width="520" alt="top level after ten route passes">
+<img src="doc/images/permuter_route_pass.png" width="520" alt="top level during its detailed route">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The top after pass 9 of its detailed route on the rebuilt partition (eight
+The top on the current RTL after pass 1 of its detailed route (eight
 partitions along the south edge, the landing-buffer pairs in the strip
-above each partition's receive half, M1 to M4 shown, 398 router violations
-left, 368 of them in one 10 um square at x 340 um near the north edge;
-drawn by `flow/scripts/image.tcl` from the route stage's database of that
-pass) and the placed partition (send-buffer macros
+above each partition's receive half, M1 to M4 shown, 5,426 router
+violations left; drawn by `flow/scripts/image.tcl` from the route stage's
+database of that pass) and the placed partition (send-buffer macros
 on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
@@ -36,8 +35,10 @@ lost with the machine that built them, so they can no longer be taken
 further. The top on the current RTL was built again from synthesis on
 `f8745e7` with the rebuilt partition's views, through global routing with
 no overflow (core_clk setup -105.8 ps at 205 endpoints and hold -33.4 ps at
-79, nearly all on paths from the write ports' ready inputs), and its
-detailed route was started (`runs/top_mended.rst`).
+79, nearly all on paths from the write ports' ready inputs). Its detailed
+route left 25,337 and 5,426 violations after passes 0 and 1 (29,429 and
+7,238 on the `a9085bd` build) and had not ended when this was written
+(`runs/top_mended.rst`).
 
 The recorded top is routed, filled, extracted and streamed to
 GDS with the partition's earlier layout, from before the rule 3 change, and
@@ -144,7 +145,7 @@ come from that run too.
 | Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 384.5 to 572.9 ps at SS over 25,434 sinks, both levels' registers; skew 188.3 ps (recorded top); 398.9 to 507.3 ps over 25,490 sinks, skew 108.5 ps on the database after route pass 3 of the `a9085bd` build | `make check-clocks` (flat, extracted) | insertion met, skew open |
 | Top routability | no overflow | 0 in the initial routing of global routing, with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
 | Top detailed routing | 0 violations | 29,739 after the one pass of the recorded top (38,474 with the earlier reserve, 80,091 on the 54.54 um strip); 224 after six passes on the same global routes, run not finished; on the rebuilt partition (scripts of `a8d6942`) 30,155, 6,944, 5,369, 986, 638 and 404 after passes 0 to 5, 44 to 60 minutes each with 12 threads, run not finished; with the scripts of `a9085bd` 29,429, 7,238, 5,461, 1,309, 838, 664, 637 and 583 after passes 0 to 7 (37 to 56 minutes each), stopped in pass 8; four runs on from pass 7 in the stepped mode stopped with DRT-1231 at scan flops that those passes had routed; with the router's cuts on pins routed afresh first, the run on from pass 7 reached 1,754 after its incremental pass, 575 after pass 8 (102 minutes) and 398 after pass 9 (60 minutes), 368 of them in one 10 um square at the packer's slot clock gates; with the double spacing rule then kept to the clock trunk, pass 10 left 332 (32 minutes) | top route; `runs/top_route_passes.rst`, `runs/top_closure.rst`, `runs/top_outline.rst` | open |
-| Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) on the recorded top; -37.3 ps (15) / -30.7 ps (89) in the flow's extraction of the database after route pass 3 of the `a9085bd` build, after 163 flavor swaps | `signoff run` permuter, slack; swap stage | open |
+| Top routed timing, core_clk setup SS / hold FF | 0 | -67.7 ps (139 endpoints) / -37.6 ps (266), and hold at SS -57.8 ps (10) on the recorded top; -37.3 ps (15) / -30.7 ps (89) in the flow's extraction of the database after route pass 3 of the `a9085bd` build, after 163 flavor swaps; on the current RTL (`f8745e7`) -105.8 ps (205) / -33.4 ps (79) at global routing, not yet routed | `signoff run` permuter, slack; swap stage | open |
 | Top shift mode, hold / removal SS | 0 | -73.2 ps (1,170 endpoints, the link data inputs) / -43.6 ps (8) | same | open |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -10.6 ps, hold -13.2 ps (-8.5 / -12.3 ps with the rebuilt partition's views, sign-off 1.6d); flat: +4.8 / +2.3 ps | same; `signoff run --only slack` (`runs/top_closure.rst`); `make check-flat-timing` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains (24 of them through the partitions), 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
