@@ -86,7 +86,42 @@ earlier build of the run record "Late clock-gate branches"), with
 68 delay buffers that the tree builder adds to balance its gated branches.
 
 The same input feeds the hold-critical read addresses, through the same
-first gate, so the budget is shared between them. A trial kept hold repair
+first gate, so the budget is shared between them. Read on the same
+database (global-route parasitics, ports 0, 3 and 6), the window is tight on
+both sides, while the write port's outputs have room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Port 0
+     - Port 3
+     - Port 6
+   * - setup, ready input to the landing buffer (worst, the clock gate)
+     - -59.9 ps
+     - -76.2 ps
+     - -105.8 ps
+   * - hold, ready input to the output registers (``wr_valid``)
+     - +15.1 ps
+     - +4.7 ps
+     - +12.9 ps
+   * - setup, output registers to the port's outputs
+     - +200.7 ps
+     - +187.5 ps
+     - +172.8 ps
+   * - hold, output registers to the port's outputs
+     - +19.8 ps
+     - +26.3 ps
+     - +22.3 ps
+
+A later clock at the output registers would move setup from the outputs to
+the ready input, but their hold from the ready input has under 16 ps to
+give, and the clock gate's enable, the worst endpoint, would not move with
+them. What sets the setup paths is the ready input's fan-out: one ``load``
+term drives 29 address registers, the clock gate of 128 data registers and
+both macros' read addresses, and its buffer tree takes about 100 ps of the
+315 ps. Splitting that term per register group is an RTL change that has
+not been made. A trial kept hold repair
 off the ready nets (``set_dont_touch`` on ``wr{p}_ready`` in the tree
 stage's hook, which the shift-mode stage and global routing then honour),
 from the same placement with six threads. Global routing then read core_clk
