@@ -681,6 +681,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - not run
      - 60,517, 10,021.6 um2; each ready port then takes an R-flavor port buffer (34.8 ps) and keeps a hold buffer behind its first gate
+   * - the top on the mended RTL, detailed route
+     - f8745e7, route stage by ``flow/stage.sh`` on the global routes above, eight threads
+     - permuter
+     - detailed route, ended by the router after pass 5 (1 h 54 min)
+     - core_clk -105.8 / -3,753 (205), global-route parasitics
+     - -33.5 (80)
+     - 0
+     - 25,337, 5,426, 4,097, 270, 35 and 0 after passes 0 to 5; antennas 0
+     - 60,501, 10,021.3 um2 (``top_mended.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -137,8 +137,8 @@ Detailed route
 --------------
 
 The route stage ran on the global routes above with eight threads, while
-the sign-off and CI runs of the same hours shared the machine, and it
-writes a database after each pass (``route_passes/``).
+the CI run and the trial above shared the machine, and it writes a database
+after each pass (``route_passes/``).
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +153,35 @@ writes a database after each pass (``route_passes/``).
      - 29,429
    * - 1
      - 5,426
-     - 42
+     - 41
      - 7,238
+   * - 2
+     - 4,097
+     - 19
+     - 5,461
+   * - 3
+     - 270
+     - 10
+     - 1,309
+   * - 4
+     - 35
+     - 2
+     - 838
+   * - 5
+     - 0
+     - under 1
+     - 664
 
-The layout picture of the README is pass 1's database, drawn by
-``flow/scripts/image.tcl``.
+The route ended on its own after pass 5, 6,848 s for the whole stage, the
+first top route that has. On the ``a9085bd`` build the last passes had
+stalled in the square of the packer's slot clock gates, where the tree
+builder's rule of twice the spacing sat on the gated branches' roots. This
+build is the first whose tree stage kept that rule to the trunk
+(``gated_tree_ndr 0``), and its pass 3 left 270 violations against 1,309.
+Slack at the route stage's report (global-route parasitics of the routed
+nets) is as at global routing: core_clk setup -105.8 ps (205 endpoints),
+hold -33.5 ps (80). The layout picture of the README is the route stage's
+database, drawn by ``flow/scripts/image.tcl``.
 
 Not run
 -------

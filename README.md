@@ -10,15 +10,14 @@ and registers are in [doc/interface.rst](doc/interface.rst), the review of
 the plan is [doc/design_review.rst](doc/design_review.rst), and the notes for
 placing the block are in [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/permuter_route_pass.png" width="520" alt="top level during its detailed route">
+<img src="doc/images/permuter_routed.png" width="520" alt="routed top level">
 <img src="doc/images/link_port_place.png" width="80" alt="placed partition">
 
-The top on the current RTL after pass 1 of its detailed route (eight
-partitions along the south edge, the landing-buffer pairs in the strip
-above each partition's receive half, M1 to M4 shown, 5,426 router
-violations left; drawn by `flow/scripts/image.tcl` from the route stage's
-database of that pass) and the placed partition (send-buffer macros
-on its west edge, link pins on its south edge).
+The routed top on the current RTL (eight partitions along the south edge,
+the landing-buffer pairs in the strip above each partition's receive half,
+M1 to M4 shown, no router violation left; drawn by `flow/scripts/image.tcl`
+from the route stage's database) and the placed partition (send-buffer
+macros on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
 `link_port`, rebuilt with the rule 3 change (`runs/link_port_rebuild.rst`),
@@ -36,9 +35,10 @@ further. The top on the current RTL was built again from synthesis on
 `f8745e7` with the rebuilt partition's views, through global routing with
 no overflow (core_clk setup -105.8 ps at 205 endpoints and hold -33.4 ps at
 79, nearly all on paths from the write ports' ready inputs). Its detailed
-route left 25,337 and 5,426 violations after passes 0 and 1 (29,429 and
-7,238 on the `a9085bd` build) and had not ended when this was written
-(`runs/top_mended.rst`).
+route ended clean after six passes in 1 h 54 min with eight threads
+(25,337, 5,426, 4,097, 270, 35 and 0 violations; 29,429, 7,238 and 5,461
+after the first three on the `a9085bd` build), the first top route to end
+on its own (`runs/top_mended.rst`).
 
 The recorded top is routed, filled, extracted and streamed to
 GDS with the partition's earlier layout, from before the rule 3 change, and
@@ -295,9 +295,12 @@ Open (each failing check is a row of `signoff/pending`):
   scripts of `a9085bd` was built the same way from its floorplan on, and
   its route had not ended when its databases were lost.
 - The recorded top holds the partition from before the rule 3 change.
-- `make signoff` from a clean checkout has not been run: the partition's
-  flow takes about two hours, the top's about seven with a route of five
-  or more, and the two sign-off runs more than two more.
+- `make signoff` from a clean checkout has not been run. On the current
+  15-core build machine the partition's flow took 65 minutes to its GDS and
+  views with eight threads, of which 46 were its route, and its sign-off run
+  37 minutes; the top took 47 minutes from synthesis to global routing with
+  ten threads, and its route passes 20 to 42 minutes each with eight, so a
+  whole top route still takes more than one working session.
 - Mutant survivors: 5 of 50 in the partition's run and 6 of 50 at the top
   (bench of `f4ac4e5`), above both bars. Three earlier survivors are now
   caught by tests of the RX clock root in test mode and of an OFFSETS held
