@@ -260,5 +260,8 @@ close $log
 puts "swap: $total cells changed flavor, $refused swaps refused"
 summary after 1
 
-write_db $::env(FLOW_OUTPUT)
+# extraction dropped the router's patches from this session's database, so
+# the swaps go onto the database as read, in a session of its own
+exec openroad -python -no_splash $::env(FLOW_DIR)/scripts/swap_apply.py $::env(FLOW_INPUT) \
+  $reports/$stage.swaps.txt $::env(FLOW_OUTPUT) >@ stdout 2>@ stderr
 source $::env(FLOW_DIR)/scripts/report.tcl
