@@ -151,7 +151,7 @@ $(permuter_build)/%.inputs: FORCE
 	  $(permuter_stage_sdc) flow/permuter/settings.tcl $(wildcard flow/permuter/$*.tcl) \
 	  $(if $(filter checks,$*),$(flow_checks)) $(if $(filter route eco hold_%,$*),flow/scripts/fill.tcl $(flow_cut_points)) \
 	  $(if $(filter hold_%,$*),flow/scripts/eco.tcl) $(if $(filter cts hold_shift,$*),flow/permuter/trunk.tcl) \
-	  $(if $(filter cts route,$*),flow/scripts/clock_ndr.tcl)
+	  $(if $(filter cts route,$*),flow/scripts/clock_ndr.tcl) $(if $(filter swap,$*),flow/scripts/swap_apply.py)
 
 $(permuter_build)/floorplan.odb: $(permuter_build)/synth.v $(permuter_block_views) $(permuter_build)/floorplan.inputs
 	$(permuter_env) flow/stage.sh permuter floorplan flow/permuter/floorplan.tcl $<
