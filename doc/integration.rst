@@ -9,13 +9,15 @@ in the plan (Expert-dispatch permuter), and its ports and registers in the
 interface (Expert-dispatch permuter: interface).
 
 The block is not signed off. The partition passes its sign-off, while the
-top is routed but still open on routing, DRC, LVS, timing, clock skew, slew
-and IR drop (see Open items). Unless a table names another run, figures come
-from the signed-off partition (flow of commit ``685433c``, run record
-"Partition to GDS", section "Synthesis without read registers") and from the
-recorded top (stage scripts of ``e818d4d`` on the floorplan of ``c3664a3``,
-run record "Top power grid and routing reserve"). Every Liberty view rests on
-the typical-only SRAM views, and its figures are estimates.
+top is routed clean but still open on timing, clock insertion and skew,
+slew and die area (see Open items). Unless a table names another run,
+figures come from the signed-off partition (flow of commit ``685433c``, run
+record "Partition to GDS", section "Synthesis without read registers") and
+from the routed top on the current RTL (stage scripts of ``de4132e``, run
+record "Top on the mended RTL"). The scan chain table comes from the
+earlier recorded top (stage scripts of ``e818d4d``, run record "Top power
+grid and routing reserve"). Every Liberty view rests on the typical-only
+SRAM views, and its figures are estimates.
 
 Outline
 -------
@@ -194,8 +196,8 @@ TX word launched on the same edge. The chip defines it at the block's pin
 as a generated clock of ``p{p}_tx_clk`` (divide by 1, positive sense).
 
 Insertion was measured flat from each clock pin to every register of both
-levels, at SS on the extracted recorded top (``make check-clocks``, run
-record "Top power grid and routing reserve", section "Own checks").
+levels, at SS on the extracted top of the current RTL (``make
+check-clocks``, run record "Top on the mended RTL").
 
 .. list-table::
    :header-rows: 1
@@ -210,30 +212,30 @@ record "Top power grid and routing reserve", section "Own checks").
    * - ``core_clk``
      - north, 208.668 um
      - 0.909 ns
-     - 25,434
-     - 384.5 to 572.9 ps
-     - 188.3 ps
+     - 25,515
+     - 450.2 to 597.1 ps
+     - 146.9 ps
      - 595 ps, 100 ps
    * - ``hclk``
      - north, 3.825 um
      - 2.000 ns
-     - 151
-     - 134.3 to 141.8 ps
-     - 7.5 ps
+     - 152
+     - 147.0 to 158.5 ps
+     - 11.6 ps
      - 350 ps, 80 ps
    * - ``p{p}_tx_clk``
      - south, 48.384 p + 11.964 um
      - 1.000 ns
-     - 1,085
-     - 225.9 to 265.3 ps
-     - 39.4 ps
+     - 1,088
+     - 212.3 to 249.8 ps
+     - 37.4 ps
      - 350 ps, 80 ps
    * - ``p{p}_rx_fclk``
      - south, 48.384 p + 36.300 um
      - 0.9998 ns
      - 2,006
-     - 208.2 to 232.3 ps
-     - 24.1 ps
+     - 206.2 to 233.0 ps
+     - 26.8 ps
      - 350 ps, 80 ps
    * - ``scan_clk``
      - north, 10.332 um
@@ -244,7 +246,7 @@ record "Top power grid and routing reserve", section "Own checks").
      -
 
 The eight link clocks of each kind gave the same figures. The ``core_clk``
-skew across the two levels is open (see Open items).
+insertion and skew across the two levels are open (see Open items).
 
 Resets
 ------
@@ -362,12 +364,12 @@ the specification budgets; nothing is added to it.
      - ``signoff run`` link_port, ir, on the partition rebuilt with the rule 3
        RTL
    * - ``permuter``
-     - VDD 1.55%, VSS 1.94%
+     - VDD 1.56%, VSS 1.91%
      - 2%
-     - ``signoff run --only power,ir`` on the recorded top with the committed
-       bumps, limits of ``c2f6a9e``
+     - ``signoff run`` permuter, ir, on the top of the current RTL with the
+       committed bumps
    * - both levels added
-     - VDD 1.08% (7.55 mV), VSS 1.17% (8.16 mV), worst at ``u_port0``
+     - VDD 1.01% (7.09 mV), VSS 1.08% (7.59 mV), worst at ``u_port0``
      - none of its own
      - ``make ir-levels`` on the two runs above
 
@@ -442,14 +444,11 @@ delay less the clock insertion at the bit's capture flop, and it records the
 commit and the sha256 of both databases beside the tables. ``make handoff``
 copies the tables only when those match the databases that it hands off.
 
-The figures below come from ``make check-lanes`` at commit ``2c2b859`` on
-the recorded top and the signed-off partition (the working tree then held
-uncommitted changes only to files that the check does not read). Its SS and
-FF tables are identical, bit for bit, to those of the run in the run record
-"Top power grid and routing reserve", section "Own checks". The eight copies
-share one layout and one extraction, and their tables agree. The worst TX
-bit is bit 88 (lane 4) at every corner. The RX spread runs from bit 60
-(earliest) to bit 47 (latest).
+The figures below come from ``make check-lanes`` at commit ``1a9d203`` on
+the routed top of the current RTL and the signed-off partition (run record
+"Top on the mended RTL"), on the top's first final database, whose wiring
+differs from the final one only by the router's patches. The eight copies
+share one layout and one extraction, and their tables agree.
 
 .. list-table:: Worst TX offset (window ±30 ps) and RX spread (limit 60 ps)
    :header-rows: 1
@@ -462,61 +461,61 @@ bit is bit 88 (lane 4) at every corner. The RX spread runs from bit 60
      - RX, TT
      - RX, FF
    * - 0
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 1
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 2
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 3
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 4
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 5
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 6
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
    * - 7
-     - 3.8 ps
-     - 3.2 ps
-     - 2.8 ps
-     - 51.3 ps
-     - 37.8 ps
-     - 26.2 ps
+     - 4.2 ps
+     - 3.5 ps
+     - 3.0 ps
+     - 32.0 ps
+     - 22.6 ps
+     - 17.4 ps
 
 Hand-off files
 --------------
@@ -566,59 +565,40 @@ measures stands as a row of the sign-off's pending list.
    * - Item
      - Figure
      - Target
-   * - top detailed routing
-     - 29,739 violations after the recorded top's one pass, and 224 after
-       six passes of a later run on the same global routes, which was not
-       finished; on the rebuilt partition 404 after six passes, not
-       finished, and 583 after eight passes of the ``a9085bd`` build;
-       run on from that pass's database with the router's own cuts on
-       pins routed afresh (four earlier runs on had stopped with DRT-1231
-       there), 575 after pass 8 and 398 after pass 9, 368 of them in one
-       10 um square at the packer's slot clock gates, and 332 after pass 10
-       with the clock trees' double spacing kept to the trunk; not
-       finished (run
-       record "Top closure on the rebuilt partition")
-     - 0
-   * - top DRC and LVS
-     - the GDS is not clean, and the trace of its wiring finds 1,457 shorts
-     - clean
-   * - top starting utilization and die area
-     - 46.4% and 75,874 um2 on the recorded top (76,083 um2 on the rebuilt
-       partition, and 71,694 um2 at 56%), with the strip 42 rows taller to
-       route; no outline at 56% has routed (run record "Top outline at
-       the specification's 56%")
-     - 56%, 71,500 um2
    * - top ``core_clk`` setup at SS, hold at FF and at SS
-     - -67.7 ps, -37.6 ps, -57.8 ps on the recorded top; -37.3 ps and
-       -30.7 ps in the flow's extraction of the ``a9085bd`` build after
-       route pass 3, and in flat timing -27.6 ps setup, -34.0 ps hold at FF
-       and -38.5 ps at SS
+     - -78.4 ps, -40.1 ps and -26.1 ps after the swap stage, the hold
+       misses at the landing macros' read addresses behind the write ports'
+       ready inputs; in flat timing -78.4 ps setup, -43.6 ps hold at FF and
+       -39.7 ps at SS
      - 0
-   * - top hold in shift mode at SS
-     - -73.2 ps at the link data inputs
+   * - top hold and reset removal in shift mode at SS
+     - -57.2 ps at scan inputs, -11.2 ps at the link resets'
+       synchronizers; in flat timing -135.5 ps hold
      - 0
    * - TX window through the partition's view at SS
-     - -10.6 ps setup, -13.2 ps hold (flat +4.8 and +2.3 ps)
+     - -8.5 ps setup, -12.3 ps hold (flat, every bit within 4.2 ps)
      - 0
-   * - ``core_clk`` skew across the levels
-     - 188.3 ps on the recorded top; 108.5 ps on the ``a9085bd`` build after
-       route pass 3
-     - 100 ps
-   * - clock slew and data slew
-     - over 60 ps on 10 register clock pins, over 0.32 ns on 47 pins
-     - 60 ps, 0.32 ns
-   * - RTL newer than the routed databases
-     - the partition now launches an ABORT ahead of a held COUNTS or OFFSETS
-       of its batch (rule 3 of the plan, commit ``b78926a``); the partition
-       has been built again with it and signed off, and the recorded top
-       still holds the earlier partition; the top on the rebuilt partition
-       has not finished its route
-     - both levels routed and signed off from the current RTL
+   * - ``core_clk`` insertion and skew across the levels
+     - up to 597.1 ps, skew 146.9 ps
+     - 595 ps, 100 ps
+   * - data slew
+     - over 0.32 ns on 118 pins at SS, the nets to the north-edge output
+       buffers, worst 0.96 ns
+     - 0.32 ns
+   * - top starting utilization and die area
+     - 46.4% and 76,083 um2, with the strip 42 rows taller to route, and
+       71,694 um2 at 56% with the rebuilt partition; no outline at 56% has
+       routed (run record "Top outline at the specification's 56%")
+     - 56%, 71,500 um2
+   * - top DRC of the GDS
+     - DRC_ROW
+     - clean
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
        each hidden at the ports by the lines that the run record "Mutant
        survivors" gives
      - a test for each survivor
    * - the top from a clean checkout
-     - ``make all`` has not been run end to end for the top
+     - ``make all`` has not been run end to end; the top on the current RTL
+       ran by make to global routing and stage by stage after it
      - one run

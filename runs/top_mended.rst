@@ -183,6 +183,40 @@ nets) is as at global routing: core_clk setup -105.8 ps (205 endpoints),
 hold -33.5 ps (80). The layout picture of the README is the route stage's
 database, drawn by ``flow/scripts/image.tcl``.
 
+After the route
+---------------
+
+The stages after the route ran by ``flow/stage.sh`` as the make rules run
+them: the M8 and M9 mesh laid again (``mesh_eco.py``), the flavor swaps,
+the final stage and the GDS. Extracted, before swaps, core_clk read setup
+-90.5 ps (155 endpoints) and hold -37.6 ps (123); the swaps (287 changes
+on 277 cells) left the worst figures where they were and cut the failing
+setup endpoints to 75 and the hold ones to 121. The cells on the worst
+setup path at global routing were SLVT already.
+
+The first full sign-off run on that database found the router's patches
+gone:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 20 items passed, 1585 s
+           fail rules/Min_Area/M2: 22460 in .../routing/violations.txt ...
+           fail rules/Corner_Spacing/M3: 4875 ...
+           note: no wire has a patch: extract_parasitics drops them, so write
+                 the database and the DEF before it
+   OPEN  lvs          6 of 7 items passed, 867 s
+           fail gds/wires: 16 wires, vias or pins of the database are missing
+                 from the GDS: on M2 at 286.134 132.417 um, ...
+
+The final stage already writes its database and DEF ahead of extraction,
+but the swap stage extracted first and wrote the database at its end, so
+the patches were lost there. The swap stage now hands its list of swaps to
+``flow/scripts/swap_apply.py``, which applies them to the database as the
+stage read it, in a session of its own (``959f604``). Run again from the
+mesh database, the swaps were the same 277 cells, and the final DEF carries
+109,336 ``RECT`` statements against 4,175 before. That first run was
+stopped during its DRC check, and the second full run is below.
+
 Not run
 -------
 
