@@ -590,9 +590,10 @@ measures stands as a row of the sign-off's pending list.
        71,694 um2 at 56% with the rebuilt partition; no outline at 56% has
        routed (run record "Top outline at the specification's 56%")
      - 56%, 71,500 um2
-   * - top DRC of the GDS
-     - DRC_ROW
-     - clean
+   * - clock slew and port-register skew
+     - over 60 ps on 10 register clock pins at TT; core_clk port registers
+       up to 76.7 ps from the mean at SS
+     - 60 ps, 45.45 ps
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,
        each hidden at the ports by the lines that the run record "Mutant

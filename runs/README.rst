@@ -690,6 +690,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 25,337, 5,426, 4,097, 270, 35 and 0 after passes 0 to 5; antennas 0
      - 60,501, 10,021.3 um2 (``top_mended.rst``)
+   * - the top on the mended RTL, after the route: mesh, swaps, final, GDS, full sign-off run
+     - de4132e (swap stage of 959f604), ``signoff run --record -j 12``
+     - permuter
+     - GDS; SIGNOFF FAIL, 22 checks passed, slack, clocks, electrical and goals open, routing, drc and lvs failing only on stale pending rows (removed after it)
+     - core_clk -78.4 (18 endpoints) at SS, extracted
+     - -40.1 (147) at FF
+     - 0
+     - router 0; sign-off routing and drc pass (167,181 deck markers in 18 rules that stock blocks break too)
+     - 60,501, 10,021.3 um2; IR VDD 1.56%, VSS 1.91% (``top_mended.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

@@ -217,16 +217,70 @@ mesh database, the swaps were the same 277 cells, and the final DEF carries
 109,336 ``RECT`` statements against 4,175 before. That first run was
 stopped during its DRC check, and the second full run is below.
 
+Sign-off
+--------
+
+``signoff run signoff/permuter.toml --record -j 12`` at ``de4132e`` (sign-off
+1.6d) on that database, with the partition's own run of ``bb9d73a`` in place:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, grid, crossings, equiv, bench,
+         coverage, macros, parasitics, corners, power, gatesim, ir, rtl
+   OPEN  electrical   6 of 13 items passed
+           fail slew/func/SS: 118 pins over; worst scan_out_10__output/A 0.9595 ns
+           fail port_buffers: 2320 ports meet logic with no buffer or pad between
+   OPEN  slack        28 of 45 items passed
+           fail setup/func/SS: -0.078432 ns, u_packer.read_first to u_route.count_value[4]; 18 of 34207
+           fail hold/func/FF: -0.040065 ns, wr3_ready to u_landing3.u_sram.u_high/raddr_in[3]; 147 of 34154
+           fail hold/shift/SS: -0.057157 ns, scan_in[0] to u_offsets.u_row.q[61]/SI; 90 of 34182
+           fail removal/shift/SS: -0.01121 ns, p7_link_rst_n to g_port_reset[7].u_reset.stage[1]; 8 of 20
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row permuter:lvs: remove the row
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row permuter:routing: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row permuter:drc: remove the row
+           note: the deck ran on 156 of the die's 780 windows; --seed draws others
+           note: 167181 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  clocks       8 of 13 items passed
+           fail port_skew/func/SS/core_clk: 0.076736 ns (at most 0.04545), u_landing1.u_data.q[2]; 256 of 1958
+           fail slew/func/TT: 72.688 ps (at most 60), u_offsets.u_row.q[116]; 10 of 14251 pins over
+   SIGNOFF FAIL permuter (not signed off): 22 passed; failed: routing, drc, lvs; open: slack,
+           clocks, electrical, goals
+
+Routing, DRC and the trace of the wiring now pass, so their pending rows,
+which described the recorded top, were taken out after the run; the run's
+FAIL on those three checks is the stale rows alone. IR drop reads VDD 1.56% and VSS
+1.91% (limit 2%), and ``make ir-levels`` on this run and the partition's
+gives 1.01% and 1.08% for both levels added. The slew misses are the nets
+from the north-edge outputs' drivers to their port buffers: the global-route
+stage adds those buffers after its ``repair_design``, so no repair has seen
+the nets. The port-buffer item counts the link ports, which meet the
+partitions' pins directly by design.
+
+``make own-checks CHECKS_STAGE=final`` ran on the first final database (the
+one that lacked the router's patches, with the same cells and wires
+otherwise): utilization 54.0% after routing (FAIL against 56%), SLVT 7.2%,
+core_clk insertion 450.2 to 597.1 ps with 146.9 ps of skew (FAIL), lane
+tables within their windows at SS, TT and FF (``runs/excerpts/lanes_final_*.csv``),
+flat timing (FAIL, ``runs/excerpts/flat_timing_final_*.txt``), the reset
+simulation of RTL, synthesized and final netlists (RESET SIM PASS) and the
+scan shift of all 28 top chains and the three of the partition (SCAN SHIFT
+PASS).
+
 Not run
 -------
 
-The reset simulation passed on the RTL and on the synthesized netlists of
-both levels (``make check-reset-sim CHECKS_STAGE=global_route``). Its third
-view, the netlist written from the global-route database, did not compile:
+At global routing the reset simulation passed on the RTL and on the
+synthesized netlists of both levels (``make check-reset-sim
+CHECKS_STAGE=global_route``). Its third view, the netlist written from the
+global-route database, did not compile:
 Icarus found two drivers on 27 ``hrdata`` bits, ``hreadyout``, ``hresp``
 and 25 ``scan_out`` bits. The output ports' buffers, added at global
 routing, leave the port's old net under the port's own name, and the writer
 then adds an assignment from the buffered net as well. The check is meant
-for the final netlist, which the earlier builds passed, and this build has
-no final stage yet, so the layout view stands as not checked. Sign-off of
-the top was not run on this build.
+for the final netlist, whose stage renames such nets, and the final
+netlist of this build passes it (above). No hold repair ran on the routed
+top, and the full sign-off run was not repeated after its stale pending
+rows were taken out.

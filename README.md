@@ -35,8 +35,11 @@ the detailed route ended on its own after six passes in 1 h 54 min with
 eight threads, the first top route that has; its tree stage keeps the
 tree builder's double spacing rule to the clock trunk. Its full `signoff
 run` at `de4132e` leaves slack, electrical, clocks and the die-area goal
-open, each a row of `signoff/pending` with its figure and cause
-(SIGNOFF_LINE). Its strip is 42 rows taller than the specification's 56%
+open, each a row of `signoff/pending` with its figure and cause; routing,
+DRC and the trace of the wiring pass. The run ended SIGNOFF FAIL (22 checks
+passed) only because the pending rows of those three, which described the
+recorded top, were still listed; they were taken out after it, and the run
+was not repeated (`runs/excerpts/permuter_signoff.txt`). Its strip is 42 rows taller than the specification's 56%
 starting utilization gives (46.4% at the start, 54.0% after routing); five
 attempts at 56% did not route (`runs/top_outline.rst`), and with the
 rebuilt partition, two rows taller, a die at 56% would exceed the
@@ -130,7 +133,7 @@ come from that run too.
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 240,045 (8 x 22,443 + 60,501, routed); the top's own logic synthesizes to 48,202 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Top power, TT, the eight partitions included | none set | 344 mW (an estimate: typical-only SRAM views; 368 mW with the 1.5 mW once added to each macro) | `signoff run --only power,ir` permuter | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (28 checks) at the current RTL; permuter SIGNOFF OPEN with 22 checks passing, routing, drc, lvs, slack, clocks, electrical and ir open (ir since met with no power added to the macros) | `runs/signoff.csv`, `runs/top_grid.rst`, `runs/link_port_rebuild.rst` | link_port met, permuter open |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (29 checks) at `bb9d73a`; permuter SIGNOFF FAIL at `de4132e` with 22 checks passing, slack, clocks, electrical and goals open, and routing, drc and lvs failing only on their stale pending rows, since removed | `runs/signoff.csv`, `runs/excerpts/*_signoff*.txt`, `runs/top_mended.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
 
@@ -198,7 +201,9 @@ Open (each failing check is a row of `signoff/pending`):
   a `tool:` row, with the partition's sign-off and `make check-lanes` in its
   place (every TX bit within 4.2 ps of tx_fclk). Shift-mode output hold to
   `p4_tx_fclk` reads -75.3 ps under the same row and was not analysed.
-- DRC of the top's GDS: DRC_LINE
+- Clock slew over 60 ps on 10 register clock pins at TT (worst 72.7 ps),
+  and core_clk port registers up to 76.7 ps from the mean at SS against
+  the 45.45 ps allowed, the worst behind a landing buffer's data clock gate.
 - `make signoff` from a clean checkout has not been run. On the current
   15-core build machine the partition's flow took 65 minutes to its GDS and
   views with eight threads, of which 46 were its route, and its sign-off run
