@@ -132,7 +132,7 @@ come from that run too.
 | SLVT share | at most 32% of cells | 7.2% (17,222 of 240,045) | `make check-slvt` | met |
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 240,045 (8 x 22,443 + 60,501, routed); the top's own logic synthesizes to 48,202 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Top power, TT, the eight partitions included | none set | 344 mW (an estimate: typical-only SRAM views; 368 mW with the 1.5 mW once added to each macro) | `signoff run --only power,ir` permuter | recorded |
+| Top power, TT, the eight partitions included | none set | 317.9 mW (an estimate: typical-only SRAM views; each partition at the 24.11 mW of its own run) | `signoff run` permuter, power, at `de4132e` | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (29 checks) at `bb9d73a`; permuter SIGNOFF FAIL at `de4132e` with 22 checks passing, slack, clocks, electrical and goals open, and routing, drc and lvs failing only on their stale pending rows, since removed | `runs/signoff.csv`, `runs/excerpts/*_signoff*.txt`, `runs/top_mended.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
