@@ -148,11 +148,12 @@ accesses (``hsize`` = 2) at word addresses are served. Any other access, an
 access to an address not listed, a write to a read-only register, and a write
 of CTRL or a read of a core register while the core is in reset get a
 two-cycle ERROR response and change nothing. The core counts as in reset for
-these accesses while ``core_rst_n`` is low and up to the third hclk rising edge
-after it rises, so an access whose address phase is sampled at that edge or
-earlier is refused and one sampled at the fourth edge is served. The count is
-one edge more when the rise falls in the setup window of the first
-synchronizer stage. ``hburst`` and
+these accesses from the second hclk rising edge after ``core_rst_n`` falls up
+to the third after it rises, so an access whose address phase is sampled in
+that window is refused and one sampled at the fourth edge after the rise is
+served. The count is one edge more when the rise falls in the setup window of
+the first synchronizer stage. A core reset drops every APPLY that the core has
+not taken, and CTRL then reads 0. ``hburst`` and
 ``hprot`` are ignored. Configuration registers answer with no wait state;
 core registers insert wait states while the value is fetched from
 ``core_clk``.

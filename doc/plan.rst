@@ -508,15 +508,13 @@ Cell counts
 
 The partition was planned at about 23,000 cells and holds 22,443 in its
 routed layout. The top level's own logic was planned at about 18,000 cells,
-and that first estimate was low. The flow's flat synthesis of the frozen RTL
-(``85f50d0``) gives the top 48,165 cells, and the routed top of that RTL
-holds 63,313. The top-level mends of ``8225c52`` add 26 registers, and its
-synthesis gives 48,202 cells.
+and that first estimate was low. The flow's flat synthesis of the current RTL
+gives the top 48,202 cells, and its routed top holds 60,501.
 The estimate left out storage that the design needs at the top, and the send
 and control stages that were later placed beside each partition for timing
 and routing. The route counts and the packer's slots (9 x ``EXPERTS``
-registers of 16 bits each), the landing buffers' frame tables and output
-registers, and those stages hold 9,866 of the 14,225 flip-flops. With the
+registers of 16 bits each), the landing buffers, and those stages hold 9,882
+of the 14,251 flip-flops. With the
 logic that loads, steps and reads them, there are about 2.4 other cells for
 every flip-flop.
 
@@ -688,9 +686,7 @@ strip above the partitions takes the rest
 of the top's area. The top needs 21,303 um2 at 56%, which gives a strip of
 54.54 um and a die of 387.072 x 185.22 um (71,694 um2), about 2.1:1. That is
 194 um2 above the specification's die-area goal of 71,500 um2, because the
-partition rebuilt with the rule 3 change is two rows taller. On the
-partition's earlier height of 129.60 um the die was 387.072 x 184.68 um
-(71,484 um2). That cell area is the one that the floorplan stage reads from
+partition rebuilt with the rule 3 change is two rows taller. That cell area is the one that the floorplan stage reads from
 the flow's netlist (run record "Top level on a taller strip"). The flow recomputes the strip
 from the current synthesis (``flow/outline.tcl``), and it is never lower than
 31.32 um, which holds the 28 um landing macros with their halo.
