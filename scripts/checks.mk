@@ -10,8 +10,10 @@ checks_odb = $(FLOW_BUILD)/$(1)/$(CHECKS_STAGE).odb
 # placed databases have no wires, so their parasitics are estimated, and only for trying the checks
 checks_parasitics := $(if $(filter final,$(CHECKS_STAGE)),extract,estimate)
 
-.PHONY: own-checks check-utilization check-slvt check-clocks check-lanes check-flat-timing check-reset-sim check-scan-shift
-own-checks: check-utilization check-slvt check-clocks check-lanes check-flat-timing check-reset-sim check-scan-shift
+.PHONY: own-checks check-utilization check-slvt check-port-buffers check-clocks check-lanes check-flat-timing check-reset-sim \
+  check-scan-shift
+own-checks: check-utilization check-slvt check-port-buffers check-clocks check-lanes check-flat-timing check-reset-sim \
+  check-scan-shift
 
 # each level's netlist and parasitics, written afresh whenever its database is newer. The flow's own
 # targets stay out of the prerequisites, so that a check never starts a flow run.
@@ -66,6 +68,13 @@ check-slvt:
 	mkdir -p $(CHECKS_DIR)
 	openroad -python -no_splash scripts/check_slvt.py $(FLOW_BUILD) --stage $(CHECKS_STAGE) \
 	  --report $(CHECKS_DIR)/slvt_$(CHECKS_STAGE).txt
+
+# the top's ports, in place of sign-off's port_buffers item, which reads each partition as its timing view
+# and so cannot see the buffers behind the link pins
+check-port-buffers:
+	mkdir -p $(CHECKS_DIR)
+	openroad -python -no_splash scripts/check_port_buffers.py $(call checks_odb,permuter) --clocks core_clk hclk scan_clk \
+	  --report $(CHECKS_DIR)/port_buffers_$(CHECKS_STAGE).txt
 
 check-clocks: checks-export
 	@$(call checks_sta,check_clocks,func,slow)
