@@ -518,12 +518,12 @@ of the 14,251 flip-flops. With the
 logic that loads, steps and reads them, there are about 2.4 other cells for
 every flip-flop.
 
-The table gives the units of the top as ``scripts/unit_sizes.py`` of
-``3da0902`` measures them, on the same RTL. The script synthesizes the top
-with the flow's settings but keeps each unit whole, so that no logic is
-optimized across the ports of a unit. Its sum is 52,352 cells and 7,463 um2,
-8.7% and 4.5% above the flat netlist (48,165 cells, 7,142 um2), so the shares
-are the figures to carry. Flip-flops are counted by register name in the flat
+The table gives the units of the top as ``scripts/unit_sizes.py`` measures
+them on the RTL of ``36c95b9``, which is the current RTL. The script synthesizes the top with the flow's
+settings but keeps each unit whole, so that no logic is optimized across the
+ports of a unit. Its sum is 52,396 cells and 7,469 um2, 8.8% and 4.5% above
+the flat netlist's 48,178 standard cells and 7,147 um2, so the shares are the
+figures to carry. Flip-flops are counted by register name in the flat
 netlist. Areas are Liberty areas before the scan swap, without the macros.
 
 .. list-table::
@@ -537,16 +537,16 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
      - Share
    * - ``packer``
      - 1
-     - 10,452
+     - 10,473
      - 3,673
-     - 1,691
+     - 1,693
      - 20.0%
    * - ``landing_buffer``
      - 8
      - 9,976 (1,247 each)
      - 3,136
      - 1,495
-     - 19.1%
+     - 19.0%
    * - ``route_counter``
      - 1
      - 8,571
@@ -558,17 +558,17 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
      - 8,040 (1,004 to 1,006 each)
      - 3,042
      - 1,249
-     - 15.4%
+     - 15.3%
    * - ``offset_controller``
      - 1
-     - 6,530
-     - 1,230
-     - 841
+     - 6,564
+     - 1,239
+     - 845
      - 12.5%
    * - ``send_stage``
      - 8
      - 6,248 (781 each)
-     - 1,384
+     - 1,400
      - 778
      - 11.9%
    * - ``status_bridge``
@@ -579,10 +579,10 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
      - 2.1%
    * - ``ahb_regs``
      - 1
-     - 711
-     - 149
+     - 700
+     - 150
      - 95
-     - 1.4%
+     - 1.3%
    * - ``port_monitor``
      - 8
      - 624 (78 each)
@@ -597,9 +597,9 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
      - 0.2%
    * - total
      -
-     - 52,352
-     - 14,225
-     - 7,463
+     - 52,396
+     - 14,251
+     - 7,469
      - 100%
 
 .. list-table::
@@ -631,7 +631,7 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
        adders, the 128-bit row of fetched counts, the responder's 8-way
        selects and the 26-bit compare of received against expected frames.
    * - ``send_stage``
-     - 173 flip-flops a port: the lane's 128-bit flit behind a 2:1 lane
+     - 175 flip-flops a port: the lane's 128-bit flit behind a 2:1 lane
        select, and the row descriptor with its two 16-bit slots.
    * - ``status_bridge``
      - The 32-bit read select over the 36 core registers.
@@ -643,13 +643,13 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
 The route counts, the packer's slots, the offset controller's tables and sums
 and each control stage's frame and store grow in proportion to ``EXPERTS``.
 
-The routed top of ``e818d4d`` (run record "Top power grid and routing
-reserve") keeps 48,153 of the synthesized cells. The flow added 8,195 hold
-buffers, 3,157 clock-tree cells (buffers and dummy loads of the tree, and the
-trunks with their balance cells), 2,723 buffers from design and timing
-repair, 1,060 tie cells (1,024 of them on the write masks of the landing
-macros, one for each pin) and 25 input buffers. These figures come from
-``scripts/unit_sizes.py --routed`` on the final netlist of that top.
+The routed top of ``de4132e`` (run record "Top on the mended RTL") keeps
+48,155 of the synthesized cells. The flow added 5,307 hold buffers, 3,303
+clock-tree cells (buffers and dummy loads of the tree, and the trunks with
+their balance cells), 2,581 buffers from design and timing repair, 1,060 tie
+cells (1,024 of them on the write masks of the landing macros, one for each
+pin) and 95 port buffers. These figures come from ``scripts/unit_sizes.py
+--routed`` on the final netlist of that top.
 
 Floorplan
 ---------
