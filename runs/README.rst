@@ -699,6 +699,15 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - router 0; sign-off routing and drc pass (167,181 deck markers in 18 rules that stock blocks break too)
      - 60,501, 10,021.3 um2; IR VDD 1.56%, VSS 1.91% (``top_mended.rst``)
+   * - trial: repair on the routed top of the mended RTL (not kept)
+     - de4132e with an ``eco`` stage of ``flow/scripts/eco.tcl`` on ``route.odb``, with ``repair_design`` and setup repair, twelve threads
+     - permuter
+     - detailed route, stopped at 30% of its first pass
+     - core_clk -77.6 (39) after setup repair, extraction
+     - -40.5 at the landing macros' read addresses after 296 hold buffers
+     - 0
+     - 1,084,538 at 30% of the first pass (``top_eco.rst``)
+     - 771 cells new, resized or moved; 294 slew buffers in 190 nets
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

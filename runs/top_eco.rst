@@ -82,3 +82,39 @@ database of this trial was not routed or kept.
 The routed database's detailed route now also catches DRT-1231, takes the
 wires off every net of the named cell and routes again, up to six times.
 It has not yet met the error.
+
+Repair on the routed top of the mended RTL
+------------------------------------------
+
+The routed path of ``flow/scripts/eco.tcl`` ran on the routed top of
+``de4132e`` (``route.odb``, 0 router violations), functional constraints,
+twelve threads, as a new stage ahead of the mesh, with ``repair_design``
+and setup repair added in front of the hold repair. The stage was not kept.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 225 slew violations.
+   [INFO RSZ-0038] Inserted 294 buffers in 190 nets.
+       0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -90.473 | ... | 152 | u_landing6.u_data.u_gate.u_icg/ENA
+    final |  0 | 176 | 5 | 0 | 63 | +0.0% | -77.614 | ... |  39 | u_landing6.u_data.u_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 275 hold buffers.
+        0 |  0 |  0 | 0 | +0.0% | -40.537 | -1525.086 | u_landing3.u_sram.u_high/raddr_in[3]
+    final |  0 | 21 | 0 | +0.0% | -40.537 | -1431.319 | u_landing3.u_sram.u_high/raddr_in[3]
+   eco: 771 cells new, resized or moved
+   [INFO DRT-0157] Number of guides:     669447
+       Completing 20% with 0 violations.
+       Completing 30% with 1084538 violations.
+
+Repair found every slew miss that sign-off had reported, and more, since
+the added port buffers' nets enter it here for the first time. Setup repair
+left the write ports' ready inputs into the landing buffers' data clock
+gates at -77.6 ps. Hold repair met its margin on every register with 275
+buffers, but not at the landing macros' read addresses, where every buffer
+breaks setup. The read addresses come from the ready inputs through the
+load select, whose setup slack at the slow corner (-22.5 to +16.6 ps on the
+routed top) and hold slack at the fast corner (-16.3 to -37.6 ps) add up
+below zero at every landing buffer, so no buffer can serve both. The
+router again assigned tracks to every guide and reached 1,084,538
+violations at 30% of its first pass; the stage was stopped there. The slew
+repair moved instead into the global-route stage, where the top now buffers
+its ports ahead of ``repair_design``.

@@ -22,3 +22,9 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 0.5 $tie
 }
 detailed_placement
+
+# The north-edge ports' buffers sit at the pins, far from the partitions'
+# scan and reset pins that some of them serve. Buffered after repair, those
+# nets read up to 0.96 ns of slew at the slow corner on the routed top,
+# against 0.32 ns, so the top buffers its ports first.
+set port_buffers_first 1
