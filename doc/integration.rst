@@ -13,8 +13,8 @@ top is routed clean but still open on timing, clock insertion and skew,
 slew and die area (see Open items). Unless a table names another run,
 figures come from the signed-off partition (flow of commit ``685433c``, run
 record "Partition to GDS", section "Synthesis without read registers") and
-from the routed top on the current RTL (stage scripts of ``de4132e``, run
-record "Top on the mended RTL"). The scan chain table comes from the
+from the routed top on the current RTL (flow of ``de86ff4``, run
+record "Top with its ports buffered ahead of global routing"). The scan chain table comes from the
 earlier recorded top (stage scripts of ``e818d4d``, run record "Top power
 grid and routing reserve"). Every Liberty view rests on the typical-only
 SRAM views, and its figures are estimates.
@@ -197,7 +197,7 @@ as a generated clock of ``p{p}_tx_clk`` (divide by 1, positive sense).
 
 Insertion was measured flat from each clock pin to every register of both
 levels, at SS on the extracted top of the current RTL (``make
-check-clocks``, run record "Top on the mended RTL").
+check-clocks``, run record "Top with its ports buffered ahead of global routing").
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +213,15 @@ check-clocks``, run record "Top on the mended RTL").
      - north, 208.668 um
      - 0.909 ns
      - 25,515
-     - 450.2 to 597.1 ps
-     - 146.9 ps
+     - 451.7 to 605.8 ps
+     - 154.1 ps
      - 595 ps, 100 ps
    * - ``hclk``
      - north, 3.825 um
      - 2.000 ns
      - 152
-     - 147.0 to 158.5 ps
-     - 11.6 ps
+     - 146.2 to 157.4 ps
+     - 11.2 ps
      - 350 ps, 80 ps
    * - ``p{p}_tx_clk``
      - south, 48.384 p + 11.964 um
@@ -364,7 +364,7 @@ the specification budgets; nothing is added to it.
      - ``signoff run`` link_port, ir, on the partition rebuilt with the rule 3
        RTL
    * - ``permuter``
-     - VDD 1.56%, VSS 1.91%
+     - VDD 1.53%, VSS 1.81%
      - 2%
      - ``signoff run`` permuter, ir, on the top of the current RTL with the
        committed bumps
@@ -566,24 +566,24 @@ measures stands as a row of the sign-off's pending list.
      - Figure
      - Target
    * - top ``core_clk`` setup at SS, hold at FF and at SS
-     - -78.4 ps, -40.1 ps and -26.1 ps after the swap stage, the hold
+     - -115.1 ps, -42.6 ps and -34.1 ps after the swap stage, the hold
        misses at the landing macros' read addresses behind the write ports'
-       ready inputs; in flat timing -78.4 ps setup, -43.6 ps hold at FF and
-       -39.7 ps at SS
+       ready inputs; in flat timing -115.1 ps setup, -45.5 ps hold at FF and
+       -48.4 ps at SS
      - 0
    * - top hold and reset removal in shift mode at SS
-     - -57.2 ps at scan inputs, -11.2 ps at the link resets'
-       synchronizers; in flat timing -135.5 ps hold
+     - -74.0 ps at scan inputs, -17.4 ps at the link resets'
+       synchronizers; in flat timing -122.3 ps hold
      - 0
    * - TX window through the partition's view at SS
      - -8.5 ps setup, -12.3 ps hold (flat, every bit within 4.2 ps)
      - 0
    * - ``core_clk`` insertion and skew across the levels
-     - up to 597.1 ps, skew 146.9 ps
+     - up to 605.8 ps, skew 154.1 ps
      - 595 ps, 100 ps
    * - data slew
-     - over 0.32 ns on 118 pins at SS, the nets to the north-edge output
-       buffers, worst 0.96 ns
+     - over 0.32 ns on 84 pins at SS on 13 nets of the top's logic and the
+       scan clock's port net, worst 0.428 ns
      - 0.32 ns
    * - top starting utilization and die area
      - 46.4% and 76,083 um2, with the strip 42 rows taller to route, and
@@ -591,8 +591,8 @@ measures stands as a row of the sign-off's pending list.
        routed (run record "Top outline at the specification's 56%")
      - 56%, 71,500 um2
    * - clock slew and port-register skew
-     - over 60 ps on 10 register clock pins at TT; core_clk port registers
-       up to 76.7 ps from the mean at SS
+     - over 60 ps on 11 register clock pins at TT (worst 81.5 ps); core_clk
+       port registers up to 84.6 ps from the mean at SS
      - 60 ps, 45.45 ps
    * - mutant survivors
      - 5 of 50 in the partition and 6 of 50 at the top, above both bars,

@@ -509,7 +509,7 @@ Cell counts
 The partition was planned at about 23,000 cells and holds 22,443 in its
 routed layout. The top level's own logic was planned at about 18,000 cells,
 and that first estimate was low. The flow's flat synthesis of the current RTL
-gives the top 48,202 cells, and its routed top holds 60,501.
+gives the top 48,202 cells, and its routed top holds 60,561.
 The estimate left out storage that the design needs at the top, and the send
 and control stages that were later placed beside each partition for timing
 and routing. The route counts and the packer's slots (9 x ``EXPERTS``
@@ -643,10 +643,11 @@ netlist. Areas are Liberty areas before the scan swap, without the macros.
 The route counts, the packer's slots, the offset controller's tables and sums
 and each control stage's frame and store grow in proportion to ``EXPERTS``.
 
-The routed top of ``de4132e`` (run record "Top on the mended RTL") keeps
-48,155 of the synthesized cells. The flow added 5,307 hold buffers, 3,303
-clock-tree cells (buffers and dummy loads of the tree, and the trunks with
-their balance cells), 2,581 buffers from design and timing repair, 1,060 tie
+The routed top of ``de86ff4`` (run record "Top with its ports buffered ahead
+of global routing") keeps 48,150 of the synthesized cells. The flow added
+5,318 hold buffers, 3,303 clock-tree cells (buffers and dummy loads of the
+tree, and the trunks with their balance cells), 2,635 buffers from design
+and timing repair, 1,060 tie
 cells (1,024 of them on the write masks of the landing macros, one for each
 pin) and 95 port buffers. These figures come from ``scripts/unit_sizes.py
 --routed`` on the final netlist of that top.

@@ -708,6 +708,24 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 1,084,538 at 30% of the first pass (``top_eco.rst``)
      - 771 cells new, resized or moved; 294 slew buffers in 190 nets
+   * - both levels from synthesis on a new machine, the top's ports buffered ahead of global routing
+     - de86ff4, make rules; partition eight threads, top ten to global routing, 13 to route, 14 after
+     - both
+     - link_port views as recorded (22,443 cells, 3,534.5 um2, router 0); permuter GDS
+     - top global routing -105.7 / -2,225 (152); final, extracted, -115.1 / -1,024 (54)
+     - -35.7 (87) at global routing; -40.1 (137) final
+     - 0 (28.39% of the resources used)
+     - router 0 after pass 8 (25,347 after pass 0), 58 minutes
+     - 60,561, 10,037.1 um2 (``top_port_buffers.rst``)
+   * - sign-off of that top
+     - de86ff4, ``signoff run --record -j 12``
+     - permuter
+     - SIGNOFF FAIL: 24 passed; slack, clocks, electrical and goals open; levels failed, since the partition's own run was not yet repeated on the new machine
+     - core_clk -115.1 (23 endpoints) at SS
+     - -42.6 (173) at FF; shift -74.0 (95) at SS
+     - 0
+     - routing and drc pass
+     - slew 84 / 4 / 1 pins over at SS / TT / FF, against 118 / 14 / 13; IR VDD 1.53%, VSS 1.81% (``top_port_buffers.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

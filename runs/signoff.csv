@@ -19,17 +19,17 @@ link_port,wire_length_um,142718
 permuter,bench_link_bits_per_cycle,128
 permuter,bench_release_to_credit_cycles,4.3
 permuter,bench_row_pair_cycles,256
-permuter,cell_area_um2,10021.3
+permuter,cell_area_um2,10037.1
 permuter,core_area_um2,75873.9
 permuter,die_area_um2,76082.9
 permuter,excepted_endpoints,2662
 permuter,exceptions,21
-permuter,hold_slack_ns,-0.075306
+permuter,hold_slack_ns,-0.074031
 permuter,max_delays_ns,12.909
 permuter,multicycles,-1
 permuter,period_ns,0.909
-permuter,power_mw,317.943
-permuter,setup_slack_ns,-0.078432
+permuter,power_mw,125.115
+permuter,setup_slack_ns,-0.115102
 permuter,synth_cells,48178
 permuter,timed_endpoints,73421
-permuter,wire_length_um,743865
+permuter,wire_length_um,745486

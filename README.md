@@ -16,7 +16,7 @@ placing the block are in [doc/integration.rst](doc/integration.rst).
 The routed top on the current RTL (eight partitions along the south edge,
 the landing-buffer pairs in the strip above each partition's receive half,
 M1 to M4 shown, no router violation left; drawn by `flow/scripts/image.tcl`
-from the route stage's database) and the placed partition (send-buffer
+from the final database of `de86ff4`) and the placed partition (send-buffer
 macros on its west edge, link pins on its south edge).
 
 **Status: the partition is signed off, the top is not.** The partition
@@ -29,17 +29,21 @@ taller than before (6,296.7 um2 against the 6,300 um2 goal).
 
 The top, built from synthesis on the current RTL with the rebuilt
 partition's views, is routed with no router violation, filled, extracted
-and streamed to GDS with the stage scripts of `de4132e`
-(`runs/top_mended.rst`). Synthesis to global routing took 47 minutes, and
-the detailed route ended on its own after six passes in 1 h 54 min with
-eight threads, the first top route that has; its tree stage keeps the
-tree builder's double spacing rule to the clock trunk. Its full `signoff
-run` at `de4132e` leaves slack, electrical, clocks and the die-area goal
-open, each a row of `signoff/pending` with its figure and cause; routing,
-DRC and the trace of the wiring pass. The run ended SIGNOFF FAIL (22 checks
-passed) only because the pending rows of those three, which described the
-recorded top, were still listed; they were taken out after it, and the run
-was not repeated (`runs/excerpts/permuter_signoff.txt`). Its strip is 42 rows taller than the specification's 56%
+and streamed to GDS with the flow of `de86ff4`, whose global-route stage
+buffers the top's ports ahead of its repair (`runs/top_port_buffers.rst`).
+Synthesis to global routing took about 30 minutes with ten threads, and
+the detailed route ended on its own after nine passes in 58 minutes with
+13 threads; the tree stage keeps the tree builder's double spacing rule to
+the clock trunk. Its full `signoff run` at `de86ff4` leaves slack,
+electrical, clocks and the die-area goal open, each a row of
+`signoff/pending` with its figure and cause, and passes 24 checks,
+routing, DRC and the trace of the wiring among them; its levels check
+failed, since the partition's own run had not yet been repeated on the new
+machine. Against the build of `de4132e`
+(`runs/top_mended.rst`), the slew misses fell from 118 pins at SS to 84 and
+none is on a port's net, while the worst setup slack went from -78.4 to
+-115.1 ps on the same route-counter path and the hold misses grew a few ps.
+Its strip is 42 rows taller than the specification's 56%
 starting utilization gives (46.4% at the start, 54.0% after routing); five
 attempts at 56% did not route (`runs/top_outline.rst`), and with the
 rebuilt partition, two rows taller, a die at 56% would exceed the
@@ -89,11 +93,11 @@ Partition figures come from the partition rebuilt with the rule 3 RTL
 (`b78926a`) and the stage scripts of `43f209d`, and from `signoff run
 signoff/link_port.toml --record` on that routed database at `9e67e76`
 (`runs/link_port_rebuild.rst`); the partition built again from synthesis at
-`bb9d73a` repeats them. Top figures come from the top built from synthesis
-on `f8745e7` (RTL of `8225c52`) with the stage scripts of `de4132e` and the
-rebuilt partition's views, from `signoff run signoff/permuter.toml
---record` at `de4132e`, and from `make own-checks CHECKS_STAGE=final` on
-that routed top and the partition (`runs/top_mended.rst`). The partition's bench, coverage and
+`bb9d73a` repeats them. Top figures come from both levels built from synthesis
+with the flow of `de86ff4` (RTL of `8225c52`), from `signoff run
+signoff/permuter.toml --record` on that top, and from `make -k own-checks
+CHECKS_STAGE=final` on that routed top and the partition
+(`runs/top_port_buffers.rst`). The partition's bench, coverage and
 mutant figures are from the RTL of `31d82d4`, which holds the rule 3 change
 of `b78926a` (`runs/rule3_abort.rst`), with the bench of `f4ac4e5`; the
 top's are from `make bench` on `f8745e7`, whose RTL holds the top-level
@@ -118,19 +122,21 @@ come from that run too.
 | Partition IR drop per rail | at most 1% | VDD 0.52%, VSS 0.47% | `signoff run` link_port, ir | met |
 | Top starting utilization | 56% | 46.4% at the start and 54.0% after routing, on a strip 42 rows taller than 56% gives; five attempts at 56% did not route: with the landing pairs back to back, global routing stays congested at port 4's pair (padding, pairs at the north edge, routing-list pins in the west); stacked pairs turned on their side clear global routing but put the macros' pins out of the router's reach | top floorplan, `make check-utilization`; `runs/top_outline.rst` | open |
 | Die area, partition / top | at most 6,300 / 71,500 um2 | partition 6,296.7 (48.384 x 130.14 um); top 76,083 (387.072 x 196.56 um), and 71,694 at 56%, above the goal, since the rebuilt partition is two rows taller | floorplan | partition met, top open |
-| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 450.2 to 597.1 ps at SS over 25,515 sinks of both levels, the latest behind a landing buffer's clock gate; skew 146.9 ps | `make check-clocks` (flat, extracted) | open |
-| Top routability | no overflow | 0 (28.32% of the resources used), with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
-| Top detailed routing | 0 violations | 0 after six passes of the router (25,337, 5,426, 4,097, 270, 35, 0), 1 h 54 min with eight threads; sign-off's routing check and the trace of the wiring (lvs) pass | route stage; `signoff run` permuter, routing and lvs | met |
-| Top routed timing, core_clk setup SS / hold FF | 0 | -78.4 ps (18 endpoints) / -40.1 ps (147), and hold -26.1 ps (9) at SS, -36.1 ps (66) at TT, after 277 flavor swaps; the hold misses are the landing macros' read addresses behind the write ports' ready inputs | `signoff run` permuter, slack | open |
-| Top shift mode, hold / removal SS | 0 | -57.2 ps (90 endpoints, scan inputs) / -11.2 ps (8, link resets into their synchronizers) | same | open |
+| Top insertion, core_clk, every sink, and skew across the levels | at most 595 ps, 100 ps | 451.7 to 605.8 ps at SS over 25,515 sinks of both levels, the latest behind a landing buffer's clock gate; skew 154.1 ps | `make check-clocks` (flat, extracted) | open |
+| Top routability | no overflow | 0 (28.39% of the resources used), with a reserve of 0.35 on M2 and 0.25 on M3 | top global route | met |
+| Top detailed routing | 0 violations | 0 after nine passes of the router (25,347, 5,759, 4,149, 250, 31, 15, 10, 10, 0), 58 min with 13 threads; sign-off's routing check and the trace of the wiring (lvs) pass | route stage; `signoff run` permuter, routing and lvs | met |
+| Top routed timing, core_clk setup SS / hold FF | 0 | -115.1 ps (23 endpoints) / -42.6 ps (173), and hold -34.1 ps (21) at SS, -39.2 ps (71) at TT, after 173 flavor swaps; the hold misses are the landing macros' read addresses behind the write ports' ready inputs | `signoff run` permuter, slack | open |
+| Top shift mode, hold / removal SS | 0 | -74.0 ps (95 endpoints, scan inputs) / -17.4 ps (10, link resets into their synchronizers) | same | open |
+| Top slew, SS / TT / FF | 0.32 ns | 84 / 4 / 1 pins over, worst 0.428 ns at SS, on 13 nets inside the top's logic and the scan clock's port net | `signoff run` permuter, electrical | open |
+| Port buffers at the top | every digital port | every port meets only buffers, inverters or partition pins (1,728 buffered at the top, 2,336 on partition pins); sign-off counts the 2,320 link ports that meet a partition's pin as unbuffered, since it reads the partition as its timing view | `make check-port-buffers`; `signoff run` permuter, electrical | met by the own check; a `tool:` row in sign-off |
 | TX window at the top's pins, SS | ±30 ps | through the partition's view: setup -8.5 ps, hold -12.3 ps (1,152 endpoints); flat, extracted: every TX bit within 4.2 ps of tx_fclk | same; `make check-lanes` | met flat; a `tool:` row in sign-off, since the view cannot carry the common tx_clk path |
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains, 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 4.2 / 3.5 / 3.0 ps and RX spread at most 32.0 / 22.6 / 17.4 ps at SS / TT / FF (`runs/excerpts/lanes_final_*.csv`) | `make check-lanes` (flat) | met |
-| Flat timing, routed top with the routed partition | 0 | func SS setup -78.4 ps (11 endpoints), hold -39.7 ps (47); FF hold -43.6 ps (184); shift hold -135.5 ps at SS (581) and -107.5 ps at FF (2,462) | `make check-flat-timing` | open |
-| Top IR drop per rail | at most 2% | VDD 1.56%, VSS 1.91% (static, each bump's pad feeding its rail's M9 straps), with the landing macros at their typical views' power | `signoff run` permuter, ir | met |
+| Flat timing, routed top with the routed partition | 0 | func SS setup -115.1 ps (15 endpoints), hold -48.4 ps (59); FF hold -45.5 ps (212); shift hold -122.3 ps at SS (345) and -92.0 ps at FF (1,957) | `make check-flat-timing` | open |
+| Top IR drop per rail | at most 2% | VDD 1.53%, VSS 1.81% (static, each bump's pad feeding its rail's M9 straps), with the landing macros at their typical views' power | `signoff run` permuter, ir | met |
 | Both levels' IR drop added | none of its own (1% and 2% a level) | VDD 1.01% (7.09 mV), VSS 1.08% (7.59 mV): the top's drop at each partition's supply node plus the partition's own worst | `make ir-levels` on the two sign-off runs | recorded |
-| SLVT share | at most 32% of cells | 7.2% (17,222 of 240,045) | `make check-slvt` | met |
-| Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 240,045 (8 x 22,443 + 60,501, routed); the top's own logic synthesizes to 48,202 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
+| SLVT share | at most 32% of cells | 7.2% (17,230 of 240,105) | `make check-slvt` | met |
+| Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 240,105 (8 x 22,443 + 60,561, routed); the top's own logic synthesizes to 48,202 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
 | Top power, TT, the eight partitions included | none set | 317.9 mW (an estimate: typical-only SRAM views; each partition at the 24.11 mW of its own run) | `signoff run` permuter, power, at `de4132e` | recorded |
 | Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (29 checks) at `bb9d73a`; permuter SIGNOFF FAIL at `de4132e` with 22 checks passing, slack, clocks, electrical and goals open, and routing, drc and lvs failing only on their stale pending rows, since removed | `runs/signoff.csv`, `runs/excerpts/*_signoff*.txt`, `runs/top_mended.rst` | link_port met, permuter open |
@@ -138,7 +144,7 @@ come from that run too.
 ## What is closed and what is open
 
 Figures below name their runs in `runs/`; the top's come from the build of
-`runs/top_mended.rst`.
+`runs/top_port_buffers.rst` (flow of `de86ff4`).
 
 Closed:
 - the specification, the interface and the review table; the reference
@@ -160,34 +166,43 @@ Closed:
   routing with no overflow; a detailed route that ends clean; a power grid
   with an M8 and M9 mesh, straps of its own over each landing macro and the
   bumps' pads as feed points (`doc/plan.rst`, section "Power grid");
-- in the top's full sign-off run: routing, the trace of the wiring (lvs),
-  IR drop (VDD 1.56%, VSS 1.91%), gatesim with the partition simulated as
-  its RTL, equivalence, crossings and the bench; and the project's own
-  checks on the routed top (`scripts/checks.mk`), each seen to fail on a
-  bad input: SLVT share, lane tables, the reset simulation of RTL,
-  synthesized and final netlists, and the scan shift through all 28 of the
-  top's chains and the three of the partition.
+- in the top's full sign-off run: routing, DRC, the trace of the wiring
+  (lvs), IR drop (VDD 1.53%, VSS 1.81%), gatesim with the partition
+  simulated as its RTL, equivalence, crossings and the bench; and the
+  project's own checks on the routed top (`scripts/checks.mk`), each seen to
+  fail on a bad input: SLVT share, port buffers (`make check-port-buffers`,
+  which stands in for sign-off's port-buffer item), lane tables, the reset
+  simulation of RTL, synthesized and final netlists, and the scan shift
+  through all 28 of the top's chains and the three of the partition.
 
 Open (each failing check is a row of `signoff/pending`):
-- Top timing after routing: core_clk setup -78.4 ps at SS (18 endpoints)
-  and hold -40.1 ps at FF (147), shift-mode hold -57.2 ps and link-reset
-  removal -11.2 ps at SS. Setup repair after routing is a stage of flavor
-  swaps that keeps every wire (277 cells); hold buffers on the routed top
-  have not been tried. The hold misses are the landing macros' read
-  addresses behind the write ports' ready inputs, whose 500 ps input delay
-  leaves that port a window of a few ps on each side (`runs/top_mended.rst`).
-- Top slew: 118 pins over 0.32 ns at SS, worst 0.96 ns, on the nets from
-  the north-edge outputs' drivers to the port buffers that the global-route
-  stage adds after its repair, so no repair sees them. Moving that
-  buffering ahead of the repair needs the top's global routing and route
-  again. The link ports meet the partitions' pins with no buffer at the top,
-  as planned (each partition buffers them), which the port-buffer item
-  counts against the top.
-- core_clk across the levels: insertion up to 597.1 ps against the 595 ps
-  cap and skew 146.9 ps against 100 ps (flat, extracted), with the top's
-  registers later than on earlier builds behind 68 balancing delay buffers.
-- Flat timing of both levels: func setup -78.4 ps and hold -39.7 ps at SS,
-  hold -43.6 ps at FF; shift hold -135.5 ps at SS and -107.5 ps at FF.
+- Top timing after routing: core_clk setup -115.1 ps at SS (23 endpoints)
+  and hold -42.6 ps at FF (173), shift-mode hold -74.0 ps and link-reset
+  removal -17.4 ps at SS. The worst setup path runs from the packer's
+  `read_first` through 14 SLVT cells into the route counter; it read -78.4 ps
+  on the `de4132e` build, whose route differed. The hold misses are the
+  landing macros' read addresses behind the write ports' ready inputs,
+  whose setup at SS and hold at FF add up below zero at every landing
+  buffer, so that no buffer serves both (`runs/top_mended.rst`,
+  `runs/top_eco.rst`); the cure is an RTL change that takes the macro read
+  off the ready input, which has not been made. After routing only flavor
+  swaps run (173 cells); a repair with hold and slew buffers on the routed
+  top of `de4132e` left its detailed route at over a million violations 30%
+  into the first pass, and was stopped.
+- Top slew: 84 pins over 0.32 ns at SS (worst 0.428 ns), 4 at TT and 1 at
+  FF, on 13 nets that the global-route stage's repair left: ten `BUFx2`
+  outputs into eight loads, two register outputs, one gate, and the scan
+  clock's port buffer net to the core clock mux. Buffering the ports ahead
+  of that repair took the misses from 118 pins and 0.96 ns to these.
+- Port buffers: sign-off counts the 2,320 link ports, which meet the
+  partitions' pins directly by design (each partition buffers them), as
+  unbuffered, since it reads each partition as its timing view. The row is
+  a `tool:` row; `make check-port-buffers` stands in and passes.
+- core_clk across the levels: insertion up to 605.8 ps against the 595 ps
+  cap and skew 154.1 ps against 100 ps (flat, extracted), with the top's
+  registers behind 68 balancing delay buffers of the tree builder.
+- Flat timing of both levels: func setup -115.1 ps and hold -48.4 ps at SS,
+  hold -45.5 ps at FF; shift hold -122.3 ps at SS and -92.0 ps at FF.
 - Top utilization and die area: 46.4% at the start (54.0% after routing)
   against the specification's 56%, and 76,083 um2 against the 71,500 um2
   goal, since the strip is 42 rows taller to route; at 56% the die would be
@@ -200,18 +215,17 @@ Open (each failing check is a row of `signoff/pending`):
   partition's own run and flat timing take off as common path. It stands as
   a `tool:` row, with the partition's sign-off and `make check-lanes` in its
   place (every TX bit within 4.2 ps of tx_fclk). Shift-mode output hold to
-  `p4_tx_fclk` reads -75.3 ps under the same row and was not analysed.
-- Clock slew over 60 ps on 10 register clock pins at TT (worst 72.7 ps),
-  and core_clk port registers up to 76.7 ps from the mean at SS against
+  `p5_tx_fclk` reads -49.0 ps under the same row and was not analysed.
+- Clock slew over 60 ps on 11 register clock pins at TT (worst 81.5 ps),
+  and core_clk port registers up to 84.6 ps from the mean at SS against
   the 45.45 ps allowed, the worst behind a landing buffer's data clock gate.
-- `make signoff` from a clean checkout has not been run. On the current
-  15-core build machine the partition's flow took 65 minutes to its GDS and
-  views with eight threads, of which 46 were its route, and its sign-off run
-  37 minutes; the top took 47 minutes from synthesis to global routing with
-  ten threads, 1 h 54 min to route with eight and 10 minutes more to its
-  GDS, and its sign-off run about 50 minutes. The top was taken from the
-  global routes on by `flow/stage.sh`, stage by stage, as the make rules run
-  them.
+- `make signoff` from a clean checkout has not been run as one command.
+  Both levels were last built by their make rules from an empty build
+  folder on a new 15-core machine: the partition in 28 minutes to its GDS
+  and views with eight threads (20 of them its route), the top in 27
+  minutes from synthesis to global routing with ten threads, 58 minutes to
+  route with 13 and 12 minutes more to its GDS; the top's sign-off run took
+  42 minutes with 12 jobs.
 - Mutant survivors: 5 of 50 in the partition's run (bench of `f4ac4e5`)
   and 6 of 50 at the top (`f8745e7`), above both bars. Three earlier survivors are now
   caught by tests of the RX clock root in test mode and of an OFFSETS held
