@@ -364,7 +364,7 @@ the specification budgets; nothing is added to it.
      - ``signoff run`` link_port, ir, on the partition rebuilt with the rule 3
        RTL
    * - ``permuter``
-     - VDD 1.53%, VSS 1.81%
+     - VDD 1.56%, VSS 1.91%
      - 2%
      - ``signoff run`` permuter, ir, on the top of the current RTL with the
        committed bumps

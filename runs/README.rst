@@ -718,14 +718,14 @@ macros. Figures that rest on the typical-only SRAM views are estimates.
      - router 0 after pass 8 (25,347 after pass 0), 58 minutes
      - 60,561, 10,037.1 um2 (``top_port_buffers.rst``)
    * - sign-off of that top
-     - de86ff4, ``signoff run --record -j 12``
+     - de86ff4, ``signoff run --record -j 12``, run at 5bef2a1 after the partition's own run (SIGNOFF PASS, 29 checks)
      - permuter
-     - SIGNOFF FAIL: 24 passed; slack, clocks, electrical and goals open; levels failed, since the partition's own run was not yet repeated on the new machine
+     - SIGNOFF OPEN: 25 passed; slack, clocks, electrical and goals open, each on its pending row
      - core_clk -115.1 (23 endpoints) at SS
      - -42.6 (173) at FF; shift -74.0 (95) at SS
      - 0
      - routing and drc pass
-     - slew 84 / 4 / 1 pins over at SS / TT / FF, against 118 / 14 / 13; IR VDD 1.53%, VSS 1.81% (``top_port_buffers.rst``)
+     - slew 84 / 4 / 1 pins over at SS / TT / FF, against 118 / 14 / 13; IR VDD 1.56%, VSS 1.91% (``top_port_buffers.rst``)
 
 Records of the runs that decided something are in this folder, and
 ``mutants.rst`` holds the mutant survivors.

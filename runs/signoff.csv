@@ -28,7 +28,7 @@ permuter,hold_slack_ns,-0.074031
 permuter,max_delays_ns,12.909
 permuter,multicycles,-1
 permuter,period_ns,0.909
-permuter,power_mw,125.115
+permuter,power_mw,317.961
 permuter,setup_slack_ns,-0.115102
 permuter,synth_cells,48178
 permuter,timed_endpoints,73421

@@ -116,7 +116,15 @@ before (run record "Top on the mended RTL"). The clock items are those of
 the earlier build with larger figures.
 
 The levels item failed because the partition's own sign-off run had not yet
-been repeated on the new machine; see below.
+been repeated on the new machine. With that run done (below), the whole top
+run was repeated at ``5bef2a1``, with the same databases: ``SIGNOFF OPEN
+permuter: 25 passed; open: slack, clocks, electrical, goals``, every
+failing item on its pending row, levels passing, and the figures above
+unchanged. With the partitions' own power read from that run, the top's
+power at TT is 318.0 mW (each partition 24.11 mW) and IR drop VDD 1.56%,
+VSS 1.91% (the first run, without it, read 125.1 mW for the top's own
+logic, and 1.53% and 1.81%). ``make ir-levels`` on the two runs gives
+VDD 1.01% (7.09 mV) and VSS 1.08% (7.59 mV) for both levels added.
 
 Own checks
 ----------
@@ -139,3 +147,16 @@ three (SCAN SHIFT PASS).
 60,561 cells in the routed top, 48,150 of them from synthesis, with 5,318
 hold buffers, 3,303 clock-tree cells, 2,635 repair buffers, 1,060 tie cells
 and 95 port buffers.
+
+The partition's own run
+-----------------------
+
+``signoff run signoff/link_port.toml -j 12`` on the partition built on the
+new machine ended ``SIGNOFF PASS link_port: 29 passed``, with the figures of
+its earlier runs: TX window setup +4.8 ps and hold +1.4 ps at SS, IR drop
+VDD 0.52% and VSS 0.47%, 24.11 mW at TT. It was run without ``--record``,
+since its figures in ``runs/signoff.csv`` did not change.
+
+``runs/excerpts/permuter_signoff.txt`` and
+``runs/excerpts/flat_timing_final_*.txt`` hold this build's figures; those of
+the ``de4132e`` build are quoted in the run record "Top on the mended RTL".

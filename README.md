@@ -23,8 +23,10 @@ macros on its west edge, link pins on its south edge).
 `link_port`, rebuilt with the rule 3 change (`runs/link_port_rebuild.rst`),
 is routed, filled and streamed to GDS, with its views written from the
 routed database, and its full `signoff run` ends SIGNOFF PASS (29 checks
-pass, none pending), last on the partition built again from synthesis at
-`bb9d73a` (`runs/excerpts/link_port_signoff_rebuilt.txt`). It is two rows
+pass, none pending), on the partition built again from synthesis at
+`bb9d73a` (`runs/excerpts/link_port_signoff_rebuilt.txt`) and, with the
+same figures, on the partition built from synthesis on a new machine with
+the flow of `de86ff4` (`runs/top_port_buffers.rst`). It is two rows
 taller than before (6,296.7 um2 against the 6,300 um2 goal).
 
 The top, built from synthesis on the current RTL with the rebuilt
@@ -36,10 +38,9 @@ the detailed route ended on its own after nine passes in 58 minutes with
 13 threads; the tree stage keeps the tree builder's double spacing rule to
 the clock trunk. Its full `signoff run` at `de86ff4` leaves slack,
 electrical, clocks and the die-area goal open, each a row of
-`signoff/pending` with its figure and cause, and passes 24 checks,
-routing, DRC and the trace of the wiring among them; its levels check
-failed, since the partition's own run had not yet been repeated on the new
-machine. Against the build of `de4132e`
+`signoff/pending` with its figure and cause, and passes the other 25
+checks, routing, DRC, the trace of the wiring and the levels check among
+them: SIGNOFF OPEN (`runs/excerpts/permuter_signoff.txt`). Against the build of `de4132e`
 (`runs/top_mended.rst`), the slew misses fell from 118 pins at SS to 84 and
 none is on a port's net, while the worst setup slack went from -78.4 to
 -115.1 ps on the same route-counter path and the hold misses grew a few ps.
@@ -133,13 +134,13 @@ come from that run too.
 | Scan shift through every chain of the final netlists | every chain | link_port 3 chains, permuter 28 chains, 256 bits each, SCAN SHIFT PASS | `make check-scan-shift` | met |
 | Lane tables from the extraction, TX offset / RX spread | ±30 ps / 60 ps | every port: TX within 4.2 / 3.5 / 3.0 ps and RX spread at most 32.0 / 22.6 / 17.4 ps at SS / TT / FF (`runs/excerpts/lanes_final_*.csv`) | `make check-lanes` (flat) | met |
 | Flat timing, routed top with the routed partition | 0 | func SS setup -115.1 ps (15 endpoints), hold -48.4 ps (59); FF hold -45.5 ps (212); shift hold -122.3 ps at SS (345) and -92.0 ps at FF (1,957) | `make check-flat-timing` | open |
-| Top IR drop per rail | at most 2% | VDD 1.53%, VSS 1.81% (static, each bump's pad feeding its rail's M9 straps), with the landing macros at their typical views' power | `signoff run` permuter, ir | met |
+| Top IR drop per rail | at most 2% | VDD 1.56%, VSS 1.91% (static, each bump's pad feeding its rail's M9 straps), with the landing macros at their typical views' power | `signoff run` permuter, ir | met |
 | Both levels' IR drop added | none of its own (1% and 2% a level) | VDD 1.01% (7.09 mV), VSS 1.08% (7.59 mV): the top's drop at each partition's supply node plus the partition's own worst | `make ir-levels` on the two sign-off runs | recorded |
 | SLVT share | at most 32% of cells | 7.2% (17,230 of 240,105) | `make check-slvt` | met |
 | Whole design | about 202,000 placed cells (an estimate: 8 x 23,000 + 18,000) | 240,105 (8 x 22,443 + 60,561, routed); the top's own logic synthesizes to 48,202 cells, so its estimate of 18,000 was low | flow; `scripts/unit_sizes.py` | recorded |
 | Partition power, TT | none set | 24.1 mW, each send-buffer macro 5.78 mW by its typical view with no power added (an estimate: typical-only SRAM views) | `signoff run` link_port, power | recorded |
-| Top power, TT, the eight partitions included | none set | 317.9 mW (an estimate: typical-only SRAM views; each partition at the 24.11 mW of its own run) | `signoff run` permuter, power, at `de4132e` | recorded |
-| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (29 checks) at `bb9d73a`; permuter SIGNOFF FAIL at `de4132e` with 22 checks passing, slack, clocks, electrical and goals open, and routing, drc and lvs failing only on their stale pending rows, since removed | `runs/signoff.csv`, `runs/excerpts/*_signoff*.txt`, `runs/top_mended.rst` | link_port met, permuter open |
+| Top power, TT, the eight partitions included | none set | 318.0 mW (an estimate: typical-only SRAM views; each partition at the 24.11 mW of its own run) | `signoff run` permuter, power, at `5bef2a1` | recorded |
+| Sign-off at both levels | SIGNOFF PASS | link_port SIGNOFF PASS (29 checks) at `bb9d73a` and again at `5bef2a1`; permuter SIGNOFF OPEN at `5bef2a1` (flow of `de86ff4`) with 25 checks passing and slack, clocks, electrical and goals open, each on its pending row | `runs/signoff.csv`, `runs/excerpts/*_signoff*.txt`, `runs/top_port_buffers.rst` | link_port met, permuter open |
 
 ## What is closed and what is open
 
@@ -167,7 +168,7 @@ Closed:
   with an M8 and M9 mesh, straps of its own over each landing macro and the
   bumps' pads as feed points (`doc/plan.rst`, section "Power grid");
 - in the top's full sign-off run: routing, DRC, the trace of the wiring
-  (lvs), IR drop (VDD 1.53%, VSS 1.81%), gatesim with the partition
+  (lvs), IR drop (VDD 1.56%, VSS 1.91%), gatesim with the partition
   simulated as its RTL, equivalence, crossings and the bench; and the
   project's own checks on the routed top (`scripts/checks.mk`), each seen to
   fail on a bad input: SLVT share, port buffers (`make check-port-buffers`,
